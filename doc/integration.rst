@@ -1,0 +1,183 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Apricot-PBUF integration notes for the chip team
+.. ----------------------------------------------------------------------
+
+##############################
+Apricot-PBUF Integration Notes
+##############################
+
+1 Slice
+=======
+
+Apricot-PBUF is one ingress slice of the packet buffer, placed 16 times on
+the chip, one per ingress pipe. Each slice is a hardened block, ``pbuf_top``,
+that contains four placements of the hardened bank partition ``pbuf_bank``.
+Each slice has separate clock and reset inputs and a 4 KB APB space. Its
+function, floorplan and budgets are given in the Apricot-PBUF Specification,
+and its ports and registers in the Apricot-PBUF Interface Specification.
+
+Figures that are not yet measured are marked as planned or derived. No view
+listed here has been built from this revision, and measured figures will be
+added together with the run that produced them.
+
+2 Hand-off Views
+================
+
+The Makefile builds the views in the following table from a clean checkout.
+
+======= =========================== =========================================================
+View    Levels                      Content
+======= =========================== =========================================================
+GDS     ``pbuf_bank``, ``pbuf_top`` Layout, the top with the four partitions in place
+LEF     ``pbuf_bank``, ``pbuf_top`` Abstract with outline, pins, supply pins and obstructions
+Liberty ``pbuf_bank``, ``pbuf_top`` Timing model at SS and FF, one corner per file
+Netlist ``pbuf_bank``, ``pbuf_top`` Verilog after scan stitching and the last ECO
+SPEF    ``pbuf_bank``, ``pbuf_top`` Extracted parasitics at each corner
+SDC     ``pbuf_bank``, ``pbuf_top`` Constraints of ``func``, ``shift`` and ``mbist``
+Reports slice                       Flat timing, MBIST simulation log and chain report
+======= =========================== =========================================================
+
+3 Clocks and Resets
+===================
+
+The slice needs the clock and reset inputs in the following table.
+
+========================== ================================================================
+Input                      Requirement
+========================== ================================================================
+``clk``                    1.0 GHz in ``func`` and ``mbist``, 100 MHz in ``shift``, on the
+                           south edge
+``pclk``                   100 MHz, asynchronous to ``clk`` except in ``shift``, on the
+                           north edge
+``rst_n``                  Active low, any timing, held for at least eight ``clk`` cycles
+                           with ``clk`` running
+``presetn``                Active low, any timing, held for at least four ``pclk`` cycles
+                           with ``pclk`` running
+``scan_en``, ``test_mode`` 0 outside scan test, 1 throughout scan shift
+========================== ================================================================
+
+Both resets are synchronized inside the slice through two flops, for
+assertion and release alike, because no ASAP7 scan flop has an asynchronous
+reset. The clock must therefore run while its reset is held. Each domain can
+be reset alone, and the effect of each is given in the Apricot-PBUF
+Specification, section 3.3. In ``shift`` the tester drives ``clk`` and
+``pclk`` with the same waveform.
+
+The top clock tree starts at the centre of the top region and balances the
+partitions' clock pins against the top registers. The slice's clock insertion
+delay is given by its Liberty model once it has been built.
+
+4 Abstracts
+===========
+
+One partition abstract serves all four placements. The abstracts contain the
+items in the following table.
+
+=================== ============================== ====================================
+Item                Partition                      Top
+=================== ============================== ====================================
+Outline             about 93 x 120 um (derived)    about 196 x 392 um (derived)
+Signal pins         629 on the port edge           1,659 on four edges
+Supply pins         VDD and VSS on M6              VDD and VSS on M9 at the bump points
+Routing obstruction M1 to M6 over the outline      M1 to M7 over the outline
+Placements          R0 (north row), MX (south row) one per ingress pipe
+=================== ============================== ====================================
+
+All partition inputs are registered on entry and all outputs come from
+flops. The Liberty model of the partition therefore holds only register
+timing at its pins. The partition's supply pins on M6 are reached by vias
+through M7 from the top's M8 and M9 straps. The top crosses a partition only
+on M7.
+
+5 Scan
+======
+
+The slice has 40 scan chains, eight in each partition and eight at the top,
+with ``scan_in[39:0]`` and ``scan_out[39:0]`` on the south edge. The bits of
+each chain are given in the Apricot-PBUF Specification, section 10. The chains
+shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and each chain is
+within 10% of the mean length of its level. The chain report gives each
+chain's length and order once the flow has stitched them. Capture is not a
+separately signed-off mode.
+
+6 Memory BIST
+=============
+
+The memory test runs March C- on all 39 macros at 1.0 GHz and is controlled
+from APB. The steps in the following table run it and return the slice to
+traffic.
+
+==== =================================================== ===================================================
+Step Access                                              Result
+==== =================================================== ===================================================
+1    Write 0x1 to ``MBIST_CTRL``                         The ports close and the slice drains
+2    Read ``MBIST_STAT`` until bit 1 (done) is 1         Bit 0 (busy) is 0 and bit 2 (fail) gives the result
+3    Read ``MBIST_FAIL0`` and ``MBIST_FAIL1``            One fail bit per macro
+4    Hold ``rst_n`` low for eight ``clk`` cycles or more Done and the fail bits are kept
+5    Wait for ``in_ready``                               Traffic can start again
+==== =================================================== ===================================================
+
+A start written while the core is in reset is discarded. A run on an idle
+slice takes about 2,650 ``clk`` cycles (derived) against the limit of 10,000.
+A run started in mid-traffic first completes the work already accepted and
+destroys the stored packets.
+
+7 Port Budgets
+==============
+
+The chip's paths to and from the slice pins must fit the shares in the
+following table, which are the external delays of the slice constraints. The
+minimum external delay is 0 for hold.
+
+===== ========================= ====================================
+Edge  Ports                     Chip's share of the cycle
+===== ========================= ====================================
+West  ``in_*``                  400 ps
+East  ``req_*``                 500 ps
+East  ``rd_*``                  550 ps
+East  ``span_*``                450 ps
+North ``qm_*``                  450 ps
+North APB                       4 ns of the 10 ns ``pclk`` cycle
+South ``scan_*``, ``test_mode`` 2 ns of the 10 ns cycle in ``shift``
+===== ========================= ====================================
+
+The slice is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
+on each output. All outputs in ``clk``, the ready outputs included, come
+from flops.
+
+8 Power
+=======
+
+The supplies VDD and VSS enter at bump points on M9, 40 um apart or less.
+The static drop within the slice is held to 3% of the supply, shared as 0.5%
+in the partitions and 2.5% in the top, and the chip's drop up to the bump
+points comes on top of it. At about 3 W/mm2 over the partitions, a partition
+draws about 33 mW, of which 24 mW is the macro estimate. The top draws about
+17 mW, which is 10 mW of macros and about 7 mW of logic at the partition's
+power per cell. A slice draws about 150 mW (derived).
+
+9 Figures
+=========
+
+The figures in the following table are planned or derived. They are replaced
+by measured values as runs produce them.
+
+================================== ===================================== =======
+Figure                             Value                                 Status
+================================== ===================================== =======
+Cells, partition                   about 21,000                          planned
+Cells, top                         about 17,000                          planned
+Cells, slice                       about 101,000                         planned
+Standard-cell area, partition      about 2,500 um2                       planned
+Partition outline                  about 93 x 120 um                     derived
+Die outline                        about 196 x 392 um                    derived
+Partition utilization at placement 56%                                   planned
+Power density over the partitions  about 3 W/mm2                         planned
+Slice power                        about 150 mW                          derived
+Bump pitch                         40 um or less                         derived
+Read latency                       six cycles                            planned
+MBIST run on an idle slice         about 2,650 ``clk`` cycles            derived
+Sustained rates by packet length   Apricot-PBUF Specification, section 6 derived
+Scan chain length                  flop count of the level / 8           planned
+================================== ===================================== =======

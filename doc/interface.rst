@@ -1,0 +1,546 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Apricot-PBUF ports, registers and ordering rules
+.. ----------------------------------------------------------------------
+
+####################################
+Apricot-PBUF Interface Specification
+####################################
+
+1 Slice Interface
+=================
+
+The slice takes cells on its west edge, sends page records to the queue
+manager and carries the APB on its north edge, and serves four egress port
+groups on its east edge. Scan and test pins are on the south edge. All ports
+but the APB and test ports are in ``clk``. A transfer on a valid/ready channel
+takes place at a rising edge of ``clk`` at which valid and ready are both 1.
+
+Vector ports of the four egress groups pack group g in bits
+[w(g+1)-1 : wg], where w is the width per group. For example, group 2's page
+is ``req_page[26:18]``. Timing budgets of the ports are given in the
+Apricot-PBUF Specification, section 13.1.
+
+2 Ports
+=======
+
+2.1 West edge
+-------------
+
+The ingress ports are listed in the following table.
+
+============= ========= ===== ===================================================
+Port          Direction Width Description
+============= ========= ===== ===================================================
+``in_valid``  in        1     A cell is offered
+``in_ready``  out       1     The slice can accept a cell
+``in_data``   in        256   Cell data
+``in_sop``    in        1     First cell of a packet
+``in_eop``    in        1     Last cell of a packet
+``in_copies`` in        5     Replication count, 0 to 31, taken from the SOP cell
+============= ========= ===== ===================================================
+
+2.2 East edge
+-------------
+
+The read request ports are listed in the following table.
+
+============= ========= ===== ==========================================
+Port          Direction Width Description
+============= ========= ===== ==========================================
+``req_valid`` in        4     Group g offers a read request
+``req_ready`` out       4     Group g's request can be accepted
+``req_page``  in        36    Page ID, 9 bits per group
+``req_cell``  in        8     Cell in the page, 0 to 3, 2 bits per group
+``req_tag``   in        24    Request tag, 6 bits per group
+============= ========= ===== ==========================================
+
+The read data ports are listed in the following table.
+
+============ ========= ===== ====================================
+Port         Direction Width Description
+============ ========= ===== ====================================
+``rd_valid`` out       4     Read data for group g
+``rd_data``  out       1024  Cell data, 256 bits per group
+``rd_tag``   out       24    Tag of the request, 6 bits per group
+============ ========= ===== ====================================
+
+The span record ports are listed in the following table.
+
+============== ========= ===== ===================================================
+Port           Direction Width Description
+============== ========= ===== ===================================================
+``span_valid`` in        4     Group g offers a span record
+``span_ready`` out       4     Group g's log can accept a record
+``span_head``  in        36    Head page of the packet, 9 bits per group
+``span_pages`` in        36    Page count of the packet, 1 to 64, 9 bits per group
+============== ========= ===== ===================================================
+
+2.3 North edge
+--------------
+
+The queue-manager ports are listed in the following table.
+
+============= ========= ===== ========================================
+Port          Direction Width Description
+============= ========= ===== ========================================
+``qm_valid``  out       1     A page record is sent
+``qm_page``   out       9     Page ID
+``qm_cells``  out       2     Cells in the page less one
+``qm_sop``    out       1     First page of the packet
+``qm_eop``    out       1     Last page of the packet
+``qm_copies`` out       5     Replication count of the packet, 1 to 31
+============= ========= ===== ========================================
+
+The APB ports are listed in the following table. They are in ``pclk``.
+
+=========== ========= ===== =====================
+Port        Direction Width Description
+=========== ========= ===== =====================
+``pclk``    in        1     APB clock, 100 MHz
+``presetn`` in        1     APB reset, active low
+``paddr``   in        12    Byte address
+``psel``    in        1     Slave select
+``penable`` in        1     Access phase
+``pwrite``  in        1     Write transfer
+``pwdata``  in        32    Write data
+``prdata``  out       32    Read data
+``pready``  out       1     Transfer complete
+``pslverr`` out       1     Transfer error
+=========== ========= ===== =====================
+
+2.4 South edge
+--------------
+
+The clock, reset and test ports are listed in the following table.
+
+============= ========= ===== ============================================================
+Port          Direction Width Description
+============= ========= ===== ============================================================
+``clk``       in        1     Core clock
+``rst_n``     in        1     Core reset, active low
+``scan_en``   in        1     Scan shift enable
+``test_mode`` in        1     Scan test mode, 1 throughout scan test
+``scan_in``   in        40    Scan chain inputs, [8b+7:8b] for bank b, [39:32] for the top
+``scan_out``  out       40    Scan chain outputs, same order as ``scan_in``
+============= ========= ===== ============================================================
+
+``scan_en`` and ``test_mode`` must be 0 outside scan test.
+
+3 Handshakes
+============
+
+``in_ready``, ``req_ready`` and ``span_ready`` come straight from flops and
+do not depend on the valid inputs in the same cycle. The slice makes no
+demand on a valid input between transfers, and a sender may withdraw it.
+Payload inputs are sampled only at the transfer edge.
+
+``qm_valid`` and ``rd_valid`` have no ready. Each is 1 for one cycle per
+record or return, and the receiver must take it in that cycle. The queue
+manager accepts one record every cycle.
+
+The APB is APB3 without wait states. Outside reset, ``pready`` is 1 in each
+access phase. ``prdata`` is valid in the access phase of a read.
+
+4 Cells and Page Records
+========================
+
+4.1 Packets
+-----------
+
+``in_sop`` marks a packet's first cell and ``in_eop`` its last, and both are 1
+on a one-cell packet. A packet holds 1 to 256 cells, which is at most 64
+pages. ``in_copies`` is taken from the SOP cell and ignored on the others.
+Framing errors, such as an SOP inside a packet or a cell outside one, are not
+detected, and the stored data is then undefined.
+
+A packet with ``in_copies`` equal to 0 is accepted cell by cell and
+discarded. It allocates no page, sends no record and increments ``DISCARDED``
+once.
+
+4.2 Page choice
+---------------
+
+Cell k of page P is stored in bank (k + P[1:0]) mod 4. Each new page is taken
+from the free-list queue whose pages put cell 0 in the bank after the bank of
+the previous cell written. When that queue is empty, the longest queue is
+used, and the lowest queue number on a tie. After a core reset the first page
+is page 0, and queue q hands out q, q + 4, q + 8 and so on until freed pages
+join it. Freed pages join the tail of their queue.
+
+4.3 Page records
+----------------
+
+Each page sends one record on the north edge when its last cell has been
+accepted, which is its fourth cell or the cell with EOP. The records of a
+packet come in page order. The fields are given in the following table.
+
+============= ============================================================
+Field         Value
+============= ============================================================
+``qm_page``   P, the page ID
+``qm_cells``  Number of cells in the page less one, 3 for a full page
+``qm_sop``    1 on the packet's first page
+``qm_eop``    1 on the packet's last page. Both are 1 on a one-page packet
+``qm_copies`` The packet's replication count
+============= ============================================================
+
+A record is sent only after the page's entry is written and its cells have
+been passed to their banks. An egress group may request the page's cells from
+the cycle after its ``qm_valid``.
+
+4.4 Ingress back-pressure
+-------------------------
+
+``in_ready`` falls while no free page is available for the next page that the
+writer needs, while the bank of the next cell has no free holding-buffer
+entry, during reset and the
+free-list fill after it, and from an MBIST start until the next core reset.
+It rises again when a page and holding-buffer space are available.
+
+5 Reads
+=======
+
+5.1 Requests and returns
+------------------------
+
+Group g requests a cell with ``req_valid``, ``req_page``, ``req_cell`` and
+``req_tag``. The cell lies in bank (cell + page[1:0]) mod 4. Each accepted
+request returns once on ``rd_valid[g]``, with the cell on ``rd_data`` and the
+request's tag on ``rd_tag``, except across a core reset.
+
+5.2 Latency
+-----------
+
+A request that meets no other request for its bank, from any group, queued or
+granted, returns in six cycles. If it is accepted at edge 0, ``rd_valid`` is
+sampled at edge 6. Other requests wait in the bank's queue for the group, and
+their latency is longer.
+
+5.3 Order
+---------
+
+Returns of one group from one bank keep the order of the requests. Returns
+from different banks may be reordered, and the tags tell them apart.
+
+5.4 Rules for the egress groups
+-------------------------------
+
+The egress groups must keep the following rules.
+
+* A group keeps at most 64 reads outstanding, each with a tag unique among
+  them.
+* A page's cells are read only from the cycle after its ``qm_valid``, and a
+  copy's reads end before its span record is sent.
+
+A read of a cell whose write is still in a bank's holding buffer returns the
+written data. A read of a page that is not allocated, or of a cell beyond
+``qm_cells``, returns once with undefined data.
+
+``req_ready[g]`` is 1 while group g's queues have room. It falls when one of
+them could overflow, counting the requests in flight, which happens only under
+contention.
+
+6 Span Records
+==============
+
+When a copy of a packet has been read out, its group sends a span record with
+``span_valid``, ``span_head`` and ``span_pages``. The record's transfer edge
+must come after the edge at which the copy's last ``rd_valid`` was sampled.
+``span_ready[g]`` is 0 while group g's log holds 32 records.
+
+A page is freed once the records of its packet's copies number its
+replication count. Records are drained from the logs round-robin into the
+batch table, where records with equal head page and equal page count are
+merged into one span. ``OCCUPANCY`` falls as pages are freed.
+
+Records that cannot be valid are handled as follows.
+
+* A record whose head is a free page, or whose page count is 0, is dropped.
+* A record whose walk reaches the packet's last page before its page count is
+  used up credits the pages up to and including that last page and stops.
+* ``DROPPED`` is incremented once for each dropped or stopped span, and
+  records merged into one span count once.
+* A record with too small a page count, or whose head is a middle page of a
+  packet, is not detected.
+
+The sustained rates hold when the span records of one packet's copies arrive
+within ``BATCH_WINDOW`` cycles of each other. They are given in the
+Apricot-PBUF Specification, section 6.
+
+7 Resets
+========
+
+The core reset ``rst_n`` and the APB reset ``presetn`` each act on their
+domain alone. What each of them clears and keeps is given in the Apricot-PBUF
+Specification, section 3.3. The following rules give what is seen at the
+ports.
+
+* ``rst_n`` must be held low for at least eight ``clk`` cycles, and
+  ``presetn`` for at least four ``pclk`` cycles, with the clock running.
+* ``in_ready``, ``req_ready`` and ``span_ready`` are 0 from the third rising
+  edge of ``clk`` at which ``rst_n`` is low. Transfers accepted at these three
+  edges may be lost with the rest of the ``clk`` state.
+* ``qm_valid`` and ``rd_valid`` are 0 during the core reset, and reads
+  outstanding at the reset never return.
+* After ``rst_n`` rises, ``req_ready`` and ``span_ready`` rise once the
+  partitions are out of reset, and ``in_ready`` once the free-list fill has
+  ended. A transfer in the first cycle in which a ready output is 1 is
+  accepted and served normally.
+* A span record sent after a core reset for a packet stored before it is
+  dropped and counted while its head page is free. The egress groups must not
+  send such records, because one that arrives after the page has been
+  allocated again is applied to the new packet.
+* ``pready`` is 0 while ``presetn`` or its synchronized copy is low. The first
+  APB transfer after the release completes normally.
+* ``presetn`` does not affect traffic, except that ``BATCH_WINDOW`` returns to
+  64.
+
+8 Memory BIST
+=============
+
+A run is started by writing 1 to ``MBIST_CTRL.start``. The ready outputs fall,
+the slice completes the work it has accepted, and the march then runs on all
+39 macros. When it ends, ``MBIST_STAT.done`` rises and the fail registers
+hold one bit per macro. The ports stay closed until the next core reset, and
+the stored packets are lost. The run states and the rules for busy, done and
+fail are given in the Apricot-PBUF Specification, section 9.2.
+
+A cell accepted before the ready outputs fell that would need a new page is
+discarded, and a page that is incomplete when the ingress drains sends no
+record. All other accepted transfers are completed.
+
+9 Registers
+===========
+
+The APB registers are 32 bits wide at the byte offsets of ``paddr[11:0]`` and
+are listed in the following table.
+
+====== =============== ====== ===========
+Offset Name            Access Reset value
+====== =============== ====== ===========
+0x000  ``ID``          RO     0x5042_5546
+0x004  ``MBIST_CTRL``  WO     0x0000_0000
+0x008  ``MBIST_STAT``  RO     0x0000_0000
+0x00C  ``MBIST_FAIL0`` RO     0x0000_0000
+0x010  ``MBIST_FAIL1`` RO     0x0000_0000
+0x014  ``CONFIG``      RW     0x0000_0040
+0x018  ``OCCUPANCY``   RO     0x0000_0000
+0x01C  ``DROPPED``     RO     0x0000_0000
+0x020  ``DISCARDED``   RO     0x0000_0000
+====== =============== ====== ===========
+
+The fields are given in the following table. Bits that are not listed read 0
+and ignore writes.
+
+=============== ==== ================ ================== ================================================================
+Register        Bits Field            Cleared by         Content
+=============== ==== ================ ================== ================================================================
+``ID``          31:0 id               none               ASCII PBUF
+``MBIST_CTRL``  0    start            self               Write 1 to start a run. Reads 0
+``MBIST_STAT``  0    busy             ``rst_n``          The run state is Drain or March
+``MBIST_STAT``  1    done             ``presetn``, start The march has completed
+``MBIST_STAT``  2    fail             ``presetn``, start OR of the 39 fail bits
+``MBIST_FAIL0`` 31:0 bank             ``presetn``, start Bit 8b + m is macro m of bank b, where m = 4 x row + slice
+``MBIST_FAIL1`` 1:0  page table       ``presetn``, start Bit m is page-table macro m
+``MBIST_FAIL1`` 2    free list        ``presetn``, start Free-list macro
+``MBIST_FAIL1`` 6:3  span log         ``presetn``, start Bit 3 + g is the span log of group g
+``CONFIG``      7:0  ``BATCH_WINDOW`` ``presetn``        Batch window in ``clk`` cycles, 64 after reset. A write of 0
+                                                         stores 1
+``OCCUPANCY``   9:0  pages            ``rst_n``          Pages allocated and not yet freed, 0 to 512
+``DROPPED``     15:0 spans            ``rst_n``          Spans dropped by the reclaim engine, saturating at 0xFFFF
+``DISCARDED``   15:0 packets          ``rst_n``          Packets with replication count 0, saturating at 0xFFFF
+=============== ==== ================ ================== ================================================================
+
+Register accesses follow these rules.
+
+* ``paddr[1:0]`` are ignored.
+* A write to a read-only register is ignored, with ``pslverr`` at 0.
+* A read of ``MBIST_CTRL`` returns 0, with ``pslverr`` at 0.
+* An offset that is not in the table gives ``pslverr`` at 1, and a read of it
+  returns 0.
+* ``MBIST_STAT``, ``MBIST_FAIL0``, ``MBIST_FAIL1``, ``OCCUPANCY``,
+  ``DROPPED`` and ``DISCARDED`` show values that were current in ``clk`` at
+  most 40 ``clk`` cycles before the access phase of the read.
+* After ``presetn`` is released, busy and the counters read 0 until the first
+  snapshot has arrived, which takes at most 40 ``clk`` cycles.
+* A write to ``CONFIG`` reaches ``clk`` through a handshake of a few ``pclk``
+  cycles.
+
+10 Ordering and Collisions
+==========================
+
+The following table gives the outcome wherever two requests, or a request and
+a reset, can meet on one address or resource. Where the order is free, the
+table says so.
+
++------------------------------------+----------------------------------------------------------------+
+| Case                               | Outcome                                                        |
++====================================+================================================================+
+| Read of a cell whose write is      | The written data is returned.                                  |
+| still in the bank's holding buffer |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Read and write of the same page    | The read returns the data being written.                       |
+| reach a bank in one cycle          |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Read and holding-buffer drain on   | The read goes first and keeps its six-cycle latency. The drain |
+| the same row in one cycle          | waits for a cycle in which the row is not read.                |
++------------------------------------+----------------------------------------------------------------+
+| Page record and the page's entry   | ``qm_valid`` is sent only after the page's entry is written    |
+| and cells                          | and its cells have been passed to their banks. A read          |
+|                                    | requested from the cycle after ``qm_valid`` returns the        |
+|                                    | written cell.                                                  |
++------------------------------------+----------------------------------------------------------------+
+| Read requested in the cycle of the | Not allowed. The data returned is undefined.                   |
+| page's ``qm_valid``, or before     |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Two groups request the same bank   | One is granted in that cycle and the other waits in its queue. |
+| in one cycle                       | Which goes first is free. The waiting request's latency        |
+|                                    | exceeds six cycles.                                            |
++------------------------------------+----------------------------------------------------------------+
+| Two groups read the same cell      | Both receive the same data. The order of the returns is free.  |
++------------------------------------+----------------------------------------------------------------+
+| One group reads from two banks     | The returns may come back in either order, and tags tell them  |
+|                                    | apart. Returns of one group from one bank keep request order.  |
++------------------------------------+----------------------------------------------------------------+
+| More than 64 reads outstanding in  | Not allowed. Returns are then undefined.                       |
+| a group, or a tag used twice       |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Span record before the copy's last | Not allowed and not detected. The page may be freed and        |
+| ``rd_valid``                       | reused, and the outstanding read may return another packet's   |
+|                                    | data.                                                          |
++------------------------------------+----------------------------------------------------------------+
+| Two records for one page in one    | Merged into one span. The increments are summed, and the page  |
+| batch, equal head and page count   | gets one read-modify-write.                                    |
++------------------------------------+----------------------------------------------------------------+
+| Two records for one page in one    | Two spans. Both increments are applied, and no increment is    |
+| batch, equal head and different    | lost. Their order is free.                                     |
+| page counts                        |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Record for a page in the batch     | Merged or walked in that batch. The page is freed once.        |
+| that frees it                      |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Record for a page after the access | The page is free. The span is dropped and ``DROPPED`` is       |
+| that frees it                      | incremented.                                                   |
++------------------------------------+----------------------------------------------------------------+
+| Record for a page that has been    | Applied to the new packet. This is not detected.               |
+| freed and allocated again          |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Reclaim read of a page with a      | The read waits or takes the pending value. No increment is     |
+| pending reclaim write              | lost.                                                          |
++------------------------------------+----------------------------------------------------------------+
+| Writer and reclaim on one          | The writer wins. Reclaim retries in the next cycle in which    |
+| page-table macro in one cycle      | the writer leaves the macro free.                              |
++------------------------------------+----------------------------------------------------------------+
+| Page freed and allocated again     | The freeing access writes nothing. The page enters the free    |
+|                                    | list after reclaim's last access to its entry, and the writer  |
+|                                    | writes its new entry at the page's last cell.                  |
++------------------------------------+----------------------------------------------------------------+
+| Two freed pages into one free-list | Both are queued. Their order in the queue is free.             |
+| queue in one cycle                 |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Free-list pop and push on one      | Both take effect. The pushed page joins the tail and is not    |
+| queue in one cycle                 | the page popped in that cycle.                                 |
++------------------------------------+----------------------------------------------------------------+
+| No free page for the next page     | ``in_ready`` falls until a page is available. One to three     |
+|                                    | freed pages in a combining register are enough for it to rise. |
++------------------------------------+----------------------------------------------------------------+
+| Span log full                      | ``span_ready`` of that group is 0 until a record has been      |
+|                                    | drained.                                                       |
++------------------------------------+----------------------------------------------------------------+
+| Packet with replication count 0    | Accepted and discarded. No page, no record, and ``DISCARDED``  |
+|                                    | is incremented once.                                           |
++------------------------------------+----------------------------------------------------------------+
+| MBIST start in the same cycle as a | A transfer with valid and ready both 1 is accepted and         |
+| cell, request or span record       | completed, except a cell that would need a new page, which is  |
+|                                    | discarded. The ready outputs fall within one cycle of the      |
+|                                    | start reaching ``clk``.                                        |
++------------------------------------+----------------------------------------------------------------+
+| MBIST start while a run is in      | Ignored. ``pslverr`` is 0.                                     |
+| Drain or March                     |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| MBIST start after done, without a  | Taken. Done and fail are cleared, and the march runs again on  |
+| core reset                         | the closed slice.                                              |
++------------------------------------+----------------------------------------------------------------+
+| Core reset in the same cycle as an | The start is discarded and not kept for later, and no run      |
+| APB start                          | starts. Busy, done and fail read 0 after the reset, because    |
+|                                    | the write cleared done and fail. A core reset never starts a   |
+|                                    | run.                                                           |
++------------------------------------+----------------------------------------------------------------+
+| Core reset during a run            | The run state returns to Idle and busy falls. The collars      |
+|                                    | return to their functional inputs, the ports reopen when the   |
+|                                    | slice is ready, and done and fail keep the 0 that the start    |
+|                                    | write left.                                                    |
++------------------------------------+----------------------------------------------------------------+
+| Core reset after done              | Busy stays 0, and done and fail are kept. The ports reopen     |
+|                                    | when the slice is ready.                                       |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` during a run           | Done and fail are cleared and the run goes on. Busy follows    |
+|                                    | the run state once the first status snapshot has arrived.      |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` asserted when the      | The completion is not recorded. Done stays 0 until a later run |
+| march completes                    | completes.                                                     |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` just after an MBIST    | The start may or may not reach ``clk``. Busy shows which.      |
+| start write                        |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` during traffic         | Traffic goes on. ``BATCH_WINDOW`` returns to 64, and a batch   |
+|                                    | that is open may close on either value.                        |
++------------------------------------+----------------------------------------------------------------+
+| ``CONFIG`` write while a batch is  | The open batch may close on the old or the new value. Later    |
+| open                               | batches use the new value.                                     |
++------------------------------------+----------------------------------------------------------------+
+| Core reset during an APB transfer  | The transfer completes. A read of a ``clk`` counter returns    |
+|                                    | the value before or after the reset.                           |
++------------------------------------+----------------------------------------------------------------+
+| APB read of a counter in the cycle | The value before or after the increment is returned, within    |
+| of its increment                   | the 40-cycle age of section 9.                                 |
++------------------------------------+----------------------------------------------------------------+
+
+11 Partition Ports
+==================
+
+This section is for integrators of the partition. Each ``pbuf_bank`` has 629
+ports, all on the edge that faces the top region. They are listed in the
+following table.
+
+============== ========= ===== ==============================================
+Port           Direction Width Description
+============== ========= ===== ==============================================
+``wr_valid``   in        1     Cell write
+``wr_page``    in        9     Page ID of the cell
+``wr_data``    in        256   Cell data
+``wr_credit``  out       1     One pulse per holding-buffer entry drained
+``rq_valid``   in        4     Request of group g routed to this bank
+``rq_page``    in        36    Page ID, 9 bits per group
+``rq_tag``     in        24    Tag, 6 bits per group
+``gnt_valid``  in        1     The top grants a group this cycle
+``gnt_group``  in        2     Granted group
+``rd_valid``   out       1     Read data valid
+``rd_group``   out       2     Group of the read
+``rd_tag``     out       6     Tag of the read
+``rd_data``    out       256   Cell data
+``mbist_run``  in        1     Run the partition's march
+``mbist_done`` out       1     The partition's march has finished
+``mbist_fail`` out       8     Fail bit of each macro, m = 4 x row + slice
+``scan_in``    in        8     Scan chain inputs
+``scan_out``   out       8     Scan chain outputs
+``scan_en``    in        1     Scan shift enable
+``test_mode``  in        1     Scan test mode
+``clk``        in        1     Core clock
+``rst_n``      in        1     Synchronized core reset, registered in the top
+============== ========= ===== ==============================================
+
+All inputs are registered on entry and all outputs come from flops. Each
+crossing gives the top 600 ps and the partition 400 ps, and one constraint
+set holds in all four placements. The writer holds four credits for each
+bank, and each drained holding-buffer entry returns one ``wr_credit`` pulse.
+``rst_n`` is the synchronized core reset, registered once in the top and once
+more inside the partition.
+
+A read reaches the partition input register at edge 2 of the read pipeline,
+is taken from its queue or bypassed at edge 3, and is in the read data
+register at edge 4. ``gnt_valid`` and ``gnt_group`` arrive with the requests
+of the same cycle and name the queue that the partition reads. When that
+queue is empty, the arriving request of the granted group is taken
+directly.
