@@ -30,8 +30,8 @@ package pbuf_pkg;
   localparam int PT_ENTRY_W = $bits(pt_entry_t);
 
   // ---- Address mapping -----------------------------------------------
-  function automatic logic [1:0] bank_of(input logic [PAGE_W-1:0] page, input logic [1:0] cell);
-    bank_of = cell + page[1:0];
+  function automatic logic [1:0] bank_of(input logic [PAGE_W-1:0] page, input logic [1:0] cell_index);
+    bank_of = cell_index + page[1:0];
   endfunction
 
   function automatic logic row_of(input logic [PAGE_W-1:0] page);
