@@ -761,10 +761,12 @@ module pbuf_tb;
         pbuf_tb_egress::span_last[2] - pbuf_tb_egress::span_first[2] != 1)
       fail("a transfer was accepted after MBIST done, before a core reset");
 
-    // A second run after done
+    // A second start after done, with no core reset, is ignored
     mbist_start();
-    mbist_wait_done(MBIST_LIMIT + 2000, taken);
-    cycles(100);
+    repeat (40) begin
+      cycles(75);
+      reg_expect(REG_MBIST_STAT, 32'h2, "MBIST_STAT after a start written after done");
+    end
     check_mbist_passed();
 
     // Core reset after done, with traffic from the first cycle after it

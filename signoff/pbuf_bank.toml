@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# pbuf_bank.toml
+# Bank partition sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/pbuf_bank.limits.toml"
+design  = "signoff/designs/pbuf_bank.json"
+
+[files]
+synth = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/1_2_yosys.v"
+odb   = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/6_final.odb"
+gds   = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/6_final.gds"
+
+# ---- Macros ----------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The partition is tested where it stands, in the top's bench, which also
+# simulates the top's macros.
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# ---- Modes -----------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/pbuf_bank_func.sdc", "flow/sdc/pbuf_bank_interfaces.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/pbuf_bank_shift.sdc", "flow/sdc/pbuf_bank_interfaces.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/sdc/pbuf_bank_mbist.sdc", "flow/sdc/pbuf_bank_interfaces.sdc"]
+
+# ---- Partition port budgets ------------------------------------------
+# The top takes 600 ps of each crossing and the partition 400 ps, in
+# every one of its four placements.
+
+[[timing.port]]
+name      = ["wr_*", "rq_*", "gnt_*", "mbist_run", "rst_n"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rd_*", "wr_credit", "mbist_done", "mbist_fail*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# pbuf_top.toml
+# Slice top-level sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/pbuf_top.limits.toml"
+design  = "signoff/designs/pbuf_top.json"
+patience = 4.0
+
+[files]
+synth = "build/flow/pbuf_top/results/asap7/pbuf_top/base/1_2_yosys.v"
+odb   = "build/flow/pbuf_top/results/asap7/pbuf_top/base/6_final.odb"
+gds   = "build/flow/pbuf_top/results/asap7/pbuf_top/base/6_final.gds"
+
+# ---- Macros ----------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "pbuf_bank"
+lef  = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/pbuf_bank.lef"
+gds  = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/6_final.gds"
+lib  = { slow = "build/flow/pbuf_bank/abstract/pbuf_bank_slow.lib", fast = "build/flow/pbuf_bank/abstract/pbuf_bank_fast.lib", typical = "build/flow/pbuf_bank/abstract/pbuf_bank_typical.lib" }
+
+# ---- Modes -----------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/pbuf_top_func.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/pbuf_top_shift.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/sdc/pbuf_top_mbist.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
