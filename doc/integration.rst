@@ -17,9 +17,10 @@ Each slice has separate clock and reset inputs and a 4 KB APB space. Its
 function, floorplan and budgets are given in the Apricot-PBUF Specification,
 and its ports and registers in the Apricot-PBUF Interface Specification.
 
-Figures that are not yet measured are marked as planned or derived. No view
-listed here has been built from this revision, and measured figures will be
-added together with the run that produced them.
+Each figure here names its source, which is a bench run of the top-level
+testbench, a unit bench, a model or a flow run, or is marked as planned or
+derived. The partition has been placed and the top synthesized, and no level
+has been routed. No view listed here has been built from this revision.
 
 2 Hand-off Views
 ================
@@ -61,8 +62,15 @@ Both resets are synchronized inside the slice through two flops, for
 assertion and release alike, because no ASAP7 scan flop has an asynchronous
 reset. The clock must therefore run while its reset is held. Each domain can
 be reset alone, and the effect of each is given in the Apricot-PBUF
-Specification, section 3.3. In ``shift`` the tester drives ``clk`` and
-``pclk`` with the same waveform.
+Specification, section 3.3. The port timing around each reset is given in
+the Apricot-PBUF Interface Specification, section 7. In ``shift`` the tester
+drives ``clk`` and ``pclk`` with the same waveform.
+
+The core reset must reach the egress groups together with the slice. At a
+core reset the groups must discard their reads outstanding, which never
+return, and their span records of packets stored before the reset. The slice
+drops such a record only while the free-list fill runs, and a later one can
+credit a page of a new packet.
 
 The top clock tree starts at the centre of the top region and balances the
 partitions' clock pins against the top registers. The slice's clock insertion
@@ -105,23 +113,29 @@ separately signed-off mode.
 =============
 
 The memory test runs March C- on all 39 macros at 1.0 GHz and is controlled
-from APB. The steps in the following table run it and return the slice to
-traffic.
+from APB. One run is allowed per core reset. The steps in the following
+table run it and return the slice to traffic.
 
-==== =================================================== ===================================================
+==== =================================================== =======================================================
 Step Access                                              Result
-==== =================================================== ===================================================
+==== =================================================== =======================================================
 1    Write 0x1 to ``MBIST_CTRL``                         The ports close and the slice drains
 2    Read ``MBIST_STAT`` until bit 1 (done) is 1         Bit 0 (busy) is 0 and bit 2 (fail) gives the result
 3    Read ``MBIST_FAIL0`` and ``MBIST_FAIL1``            One fail bit per macro
-4    Hold ``rst_n`` low for eight ``clk`` cycles or more Done and the fail bits are kept
-5    Wait for ``in_ready``                               Traffic can start again
-==== =================================================== ===================================================
+4    Hold ``rst_n`` low for eight ``clk`` cycles or more Done and the fail bits are kept, and the collars return
+                                                         to their functional inputs
+5    Wait for ``in_ready``                               Traffic can start again, about 135 cycles after the
+                                                         reset
+==== =================================================== =======================================================
 
-A start written while the core is in reset is discarded. A run on an idle
-slice takes about 2,650 ``clk`` cycles (derived) against the limit of 10,000.
-A run started in mid-traffic first completes the work already accepted and
-destroys the stored packets.
+A start written after done without a core reset in between is ignored, and
+so is a start that reaches ``clk`` while the core is in reset. Neither gives
+an APB error, and ``MBIST_STAT`` reads busy for a few ``pclk`` cycles until
+the refusal has crossed back. A run on an idle slice took 2,640 ``clk``
+cycles in the bench run ``mbist``, against the limit of 10,000. A run started
+in mid-traffic first completes the work already accepted, and took 2,720
+cycles in the bench run ``mbist_traffic``. Every run destroys the stored
+packets.
 
 7 Port Budgets
 ==============
@@ -160,24 +174,25 @@ power per cell. A slice draws about 150 mW (derived).
 9 Figures
 =========
 
-The figures in the following table are planned or derived. They are replaced
-by measured values as runs produce them.
+The figures in the following table are those that matter to the chip team,
+with their source.
 
-================================== ===================================== =======
-Figure                             Value                                 Status
-================================== ===================================== =======
-Cells, partition                   about 21,000                          planned
-Cells, top                         about 17,000                          planned
-Cells, slice                       about 101,000                         planned
-Standard-cell area, partition      about 2,500 um2                       planned
-Partition outline                  about 93 x 120 um                     derived
-Die outline                        about 196 x 392 um                    derived
-Partition utilization at placement 56%                                   planned
-Power density over the partitions  about 3 W/mm2                         planned
-Slice power                        about 150 mW                          derived
-Bump pitch                         40 um or less                         derived
-Read latency                       six cycles                            planned
-MBIST run on an idle slice         about 2,650 ``clk`` cycles            derived
-Sustained rates by packet length   Apricot-PBUF Specification, section 6 derived
-Scan chain length                  flop count of the level / 8           planned
-================================== ===================================== =======
+================================== ====================================== ==================================
+Figure                             Value                                  Source
+================================== ====================================== ==================================
+Cells, partition                   12,400 without taps, 21,000 planned    flow run ``bank_place_1``
+Cells, top                         42,873, 17,000 planned                 flow run ``pbuf_top_synth_1``
+Standard-cell area, partition      1,969 um2 without taps                 flow run ``bank_place_1``
+Partition outline                  94.0 x 112.9 um                        flow run ``bank_place_1``
+Die outline                        about 196 x 392 um                     derived
+Partition utilization, placed      55.7% with halos, 56% planned          flow run ``bank_place_1``
+Power density over the partitions  about 3 W/mm2                          planned
+Slice power                        about 150 mW                           derived
+Bump pitch                         40 um or less                          derived
+Write and read rate                1,000 and 3,000 cells per 1,000 cycles bench run ``workload``
+Reclaim rate, ingress idle         1,693 pages per 1,000 cycles           bench run ``reclaim``
+Read latency                       six cycles                             bench run ``latency``
+MBIST run on an idle slice         2,640 ``clk`` cycles                   bench run ``mbist``
+Sustained rates by packet length   Apricot-PBUF Specification, section 6  budget model and bench runs
+Scan chain length, partition       347 to 348 flops in each of 8 chains   flow run ``bank_place_1``
+================================== ====================================== ==================================

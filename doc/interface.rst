@@ -139,8 +139,12 @@ Payload inputs are sampled only at the transfer edge.
 record or return, and the receiver must take it in that cycle. The queue
 manager accepts one record every cycle.
 
-The APB is APB3 without wait states. Outside reset, ``pready`` is 1 in each
-access phase. ``prdata`` is valid in the access phase of a read.
+The APB is APB3. ``pready`` is 0 while ``presetn`` or its synchronized copy
+is low, and after the release until the first status snapshot has arrived,
+which took at most seven ``pclk`` cycles in the MBIST unit bench
+``tb/unit/pbuf_test_mbist.sv``. From then on ``pready`` is 1 in every access
+phase, without wait states. ``prdata`` and ``pslverr`` come from flops and
+are valid in the access phase.
 
 4 Cells and Page Records
 ========================
@@ -161,18 +165,23 @@ once.
 4.2 Page choice
 ---------------
 
-Cell k of page P is stored in bank (k + P[1:0]) mod 4. Each new page is taken
-from the free-list queue whose pages put cell 0 in the bank after the bank of
-the previous cell written. When that queue is empty, the longest queue is
-used, and the lowest queue number on a tie. After a core reset the first page
-is page 0, and queue q hands out q, q + 4, q + 8 and so on until freed pages
-join it. Freed pages join the tail of their queue.
+Cell k of page P is stored in bank (k + P[1:0]) mod 4. The page of a
+packet's SOP cell is taken from queue (b + 1) mod 4, where b is the bank of
+the previous cell written, and each further page from queue P[1:0] of the
+page before it, when the fourth cell of that page is written. Either way,
+cell 0 of the new page lands in the bank after the previous cell. When that
+queue is empty, the longest queue is used, and the lower queue number on a
+tie. Cells of a packet with ``in_copies`` equal to 0 do not change b.
+
+After a core reset b is 3, so the first page is page 0, and queue q hands out
+q, q + 4, q + 8 and so on until freed pages join it. Freed pages join the
+tail of the queue given by their P[1:0].
 
 4.3 Page records
 ----------------
 
 Each page sends one record on the north edge when its last cell has been
-accepted, which is its fourth cell or the cell with EOP. The records of a
+written, which is its fourth cell or the cell with EOP. The records of a
 packet come in page order. The fields are given in the following table.
 
 ============= ============================================================
@@ -186,17 +195,21 @@ Field         Value
 ============= ============================================================
 
 A record is sent only after the page's entry is written and its cells have
-been passed to their banks. An egress group may request the page's cells from
-the cycle after its ``qm_valid``.
+been passed to their banks. When the last cell of a page is accepted at edge
+A and the writer does not wait, ``qm_valid`` is sampled at edge A + 3. A
+cell that waits in the writer for a page or a holding-buffer credit delays
+its record by the same number of cycles. An egress group may request the
+page's cells from the cycle after its ``qm_valid``.
 
 4.4 Ingress back-pressure
 -------------------------
 
-``in_ready`` falls while no free page is available for the next page that the
-writer needs, while the bank of the next cell has no free holding-buffer
-entry, during reset and the
-free-list fill after it, and from an MBIST start until the next core reset.
-It rises again when a page and holding-buffer space are available.
+``in_ready`` is 0 while the writer's two-entry skid buffer is full. The buffer
+fills when the cell at its head waits for a free page or for a free
+holding-buffer entry in its bank, so one more cell can be accepted after the
+writer stalls. ``in_ready`` rises again once the head cell has been written.
+It is also 0 during a core reset and the free-list fill after it, and from
+an MBIST start until the next core reset.
 
 5 Reads
 =======
@@ -213,9 +226,10 @@ request's tag on ``rd_tag``, except across a core reset.
 -----------
 
 A request that meets no other request for its bank, from any group, queued or
-granted, returns in six cycles. If it is accepted at edge 0, ``rd_valid`` is
-sampled at edge 6. Other requests wait in the bank's queue for the group, and
-their latency is longer.
+granted, returns in exactly six cycles. If it is accepted at edge 0,
+``rd_valid`` is sampled at edge 6. Other requests wait in the bank's queue
+for the group, and their latency is longer. A waiting request at the head of
+its queue is granted within four cycles.
 
 5.3 Order
 ---------
@@ -232,14 +246,18 @@ The egress groups must keep the following rules.
   them.
 * A page's cells are read only from the cycle after its ``qm_valid``, and a
   copy's reads end before its span record is sent.
+* At a core reset a group discards its reads outstanding and its span records
+  of packets stored before the reset.
 
 A read of a cell whose write is still in a bank's holding buffer returns the
 written data. A read of a page that is not allocated, or of a cell beyond
 ``qm_cells``, returns once with undefined data.
 
-``req_ready[g]`` is 1 while group g's queues have room. It falls when one of
-them could overflow, counting the requests in flight, which happens only under
-contention.
+``req_ready[g]`` falls when the head request of group g waits for room in its
+bank's queue for the group, which holds ``REQ_QUEUE_DEPTH`` requests counting
+those on their way to the bank, and a second request of the group has been
+accepted behind it. This happens only under contention. It rises again when
+the head request moves on.
 
 6 Span Records
 ==============
@@ -249,24 +267,28 @@ When a copy of a packet has been read out, its group sends a span record with
 must come after the edge at which the copy's last ``rd_valid`` was sampled.
 ``span_ready[g]`` is 0 while group g's log holds 32 records.
 
-A page is freed once the records of its packet's copies number its
-replication count. Records are drained from the logs round-robin into the
-batch table, where records with equal head page and equal page count are
-merged into one span. ``OCCUPANCY`` falls as pages are freed.
+Records are drained from the logs into the batch table, up to two per cycle,
+and records with equal head page and equal page count are merged into one
+span. Each page of a span is credited with the span's increment, and the page
+is freed by the access at which its credited sum reaches or passes its
+replication count. ``OCCUPANCY`` falls as pages are freed.
 
 Records that cannot be valid are handled as follows.
 
-* A record whose head is a free page, or whose page count is 0, is dropped.
+* A record whose head is a free page, or whose page count is 0, is dropped
+  and adds one to ``DROPPED``.
 * A record whose walk reaches the packet's last page before its page count is
   used up credits the pages up to and including that last page and stops.
-* ``DROPPED`` is incremented once for each dropped or stopped span, and
-  records merged into one span count once.
+* A record whose walk reaches a page that is free stops there.
+* A walk that ends early in either of these two ways adds one to
+  ``DROPPED`` for each record merged into its span, so ``DROPPED`` counts
+  records.
 * A record with too small a page count, or whose head is a middle page of a
   packet, is not detected.
 
 The sustained rates hold when the span records of one packet's copies arrive
 within ``BATCH_WINDOW`` cycles of each other. They are given in the
-Apricot-PBUF Specification, section 6.
+Apricot-PBUF Specification, section 6.2.
 
 7 Resets
 ========
@@ -283,32 +305,46 @@ ports.
   edges may be lost with the rest of the ``clk`` state.
 * ``qm_valid`` and ``rd_valid`` are 0 during the core reset, and reads
   outstanding at the reset never return.
-* After ``rst_n`` rises, ``req_ready`` and ``span_ready`` rise once the
-  partitions are out of reset, and ``in_ready`` once the free-list fill has
-  ended. A transfer in the first cycle in which a ready output is 1 is
-  accepted and served normally.
-* A span record sent after a core reset for a packet stored before it is
-  dropped and counted while its head page is free. The egress groups must not
-  send such records, because one that arrives after the page has been
-  allocated again is applied to the new packet.
-* ``pready`` is 0 while ``presetn`` or its synchronized copy is low. The first
-  APB transfer after the release completes normally.
-* ``presetn`` does not affect traffic, except that ``BATCH_WINDOW`` returns to
-  64.
+* ``req_ready`` and ``span_ready`` are 1 from the third rising edge of
+  ``clk`` at which ``rst_n`` is 1, so the first transfer on these ports can
+  take place at the fourth. A transfer in the first cycle in which a ready
+  output is 1 is accepted and served normally.
+* ``in_ready`` rises once the free-list fill has ended, about 135 cycles
+  after the release.
+* A span record of a packet stored before a core reset is dropped and
+  counted only if it reaches the slice before the free-list fill ends. A
+  record sent later is not detected and can credit a page of a new packet,
+  which the egress rule of section 5.4 avoids. The system applies the core
+  reset to the egress groups and the slice together.
+* ``pready`` is 0 while ``presetn`` or its synchronized copy is low, and until
+  the first status snapshot has arrived (section 3).
+* ``presetn`` does not affect traffic, except that ``BATCH_WINDOW`` returns
+  to 64.
 
 8 Memory BIST
 =============
 
-A run is started by writing 1 to ``MBIST_CTRL.start``. The ready outputs fall,
-the slice completes the work it has accepted, and the march then runs on all
-39 macros. When it ends, ``MBIST_STAT.done`` rises and the fail registers
-hold one bit per macro. The ports stay closed until the next core reset, and
-the stored packets are lost. The run states and the rules for busy, done and
-fail are given in the Apricot-PBUF Specification, section 9.2.
+A run is started by writing 1 to ``MBIST_CTRL.start``. One run is allowed per
+core reset. The start reaches ``clk`` two to four ``clk`` cycles after the
+``pclk`` edge that completes the write, and the ready outputs are 0 from the
+second ``clk`` edge after that. The slice completes the work it has accepted,
+and the march then runs on all 39 macros. When it ends,
+``MBIST_STAT.done`` rises and the fail registers hold one bit per macro. The
+ports stay closed until the next core reset, and the stored packets are lost.
+The run states and the rules for the start command are given in the
+Apricot-PBUF Specification, section 9.2.
 
-A cell accepted before the ready outputs fell that would need a new page is
-discarded, and a page that is incomplete when the ingress drains sends no
-record. All other accepted transfers are completed.
+During the drain every accepted read returns and every accepted span record
+is processed. Accepted cells are handled as follows.
+
+* A cell on a page that the writer already holds is written.
+* A fourth cell that would need a new page is written, and its record is
+  sent with ``qm_eop`` at 1. The rest of its packet is discarded.
+* An SOP cell is discarded together with the rest of its packet.
+* A page that is incomplete when the writer has emptied its skid buffer sends
+  no record.
+
+Packets cut short this way are not counted in ``DISCARDED``.
 
 9 Registers
 ===========
@@ -333,39 +369,53 @@ Offset Name            Access Reset value
 The fields are given in the following table. Bits that are not listed read 0
 and ignore writes.
 
-=============== ==== ================ ================== ================================================================
-Register        Bits Field            Cleared by         Content
-=============== ==== ================ ================== ================================================================
-``ID``          31:0 id               none               ASCII PBUF
-``MBIST_CTRL``  0    start            self               Write 1 to start a run. Reads 0
-``MBIST_STAT``  0    busy             ``rst_n``          The run state is Drain or March
-``MBIST_STAT``  1    done             ``presetn``, start The march has completed
-``MBIST_STAT``  2    fail             ``presetn``, start OR of the 39 fail bits
-``MBIST_FAIL0`` 31:0 bank             ``presetn``, start Bit 8b + m is macro m of bank b, where m = 4 x row + slice
-``MBIST_FAIL1`` 1:0  page table       ``presetn``, start Bit m is page-table macro m
-``MBIST_FAIL1`` 2    free list        ``presetn``, start Free-list macro
-``MBIST_FAIL1`` 6:3  span log         ``presetn``, start Bit 3 + g is the span log of group g
-``CONFIG``      7:0  ``BATCH_WINDOW`` ``presetn``        Batch window in ``clk`` cycles, 64 after reset. A write of 0
-                                                         stores 1
-``OCCUPANCY``   9:0  pages            ``rst_n``          Pages allocated and not yet freed, 0 to 512
-``DROPPED``     15:0 spans            ``rst_n``          Spans dropped by the reclaim engine, saturating at 0xFFFF
-``DISCARDED``   15:0 packets          ``rst_n``          Packets with replication count 0, saturating at 0xFFFF
-=============== ==== ================ ================== ================================================================
+=============== ==== ================ ====================== ================================================================
+Register        Bits Field            Cleared by             Content
+=============== ==== ================ ====================== ================================================================
+``ID``          31:0 id               none                   ASCII PBUF
+``MBIST_CTRL``  0    start            self                   Write 1 to start a run. Reads 0
+``MBIST_STAT``  0    busy             ``rst_n``              The run state is Drain or Run, or a start is on its way to
+                                                             ``clk``
+``MBIST_STAT``  1    done             ``presetn``, start     A run has completed
+                                      taken
+``MBIST_STAT``  2    fail             ``presetn``, start     OR of the 39 fail bits
+                                      taken
+``MBIST_FAIL0`` 31:0 bank             ``presetn``, start     Bit 8b + m is macro m of bank b, where m = 4 x row + slice
+                                      taken
+``MBIST_FAIL1`` 1:0  page table       ``presetn``, start     Bit m is page-table macro m
+                                      taken
+``MBIST_FAIL1`` 2    free list        ``presetn``, start     Free-list macro
+                                      taken
+``MBIST_FAIL1`` 6:3  span log         ``presetn``, start     Bit 3 + g is the span log of group g
+                                      taken
+``CONFIG``      7:0  ``BATCH_WINDOW`` ``presetn``            Batch window in ``clk`` cycles, 64 after reset. A write of 0
+                                                             stores 1
+``OCCUPANCY``   9:0  pages            ``rst_n``              Pages taken from the free list and not yet freed, 0 to 512
+``DROPPED``     15:0 records          ``rst_n``              Span records dropped by the reclaim engine, saturating at
+                                                             0xFFFF
+``DISCARDED``   15:0 packets          ``rst_n``              Packets with replication count 0, saturating at 0xFFFF
+=============== ==== ================ ====================== ================================================================
 
 Register accesses follow these rules.
 
-* ``paddr[1:0]`` are ignored.
+* The whole of ``paddr[11:0]`` is decoded. An offset that is not in the
+  table, unaligned offsets included, gives ``pslverr`` at 1, and a read of it
+  returns 0.
 * A write to a read-only register is ignored, with ``pslverr`` at 0.
 * A read of ``MBIST_CTRL`` returns 0, with ``pslverr`` at 0.
-* An offset that is not in the table gives ``pslverr`` at 1, and a read of it
-  returns 0.
+* A refused start gives ``pslverr`` at 0.
+* ``OCCUPANCY`` includes a page that the writer has taken and not yet
+  completed, so it equals the number of pages with a record only while no
+  packet is partly written.
 * ``MBIST_STAT``, ``MBIST_FAIL0``, ``MBIST_FAIL1``, ``OCCUPANCY``,
   ``DROPPED`` and ``DISCARDED`` show values that were current in ``clk`` at
-  most 40 ``clk`` cycles before the access phase of the read.
-* After ``presetn`` is released, busy and the counters read 0 until the first
-  snapshot has arrived, which takes at most 40 ``clk`` cycles.
-* A write to ``CONFIG`` reaches ``clk`` through a handshake of a few ``pclk``
-  cycles.
+  most 70 ``clk`` cycles before the access phase of the read. The MBIST unit
+  bench measured 59.
+* While a start is on its way to ``clk``, ``MBIST_STAT`` reads busy 1, done 0
+  and fail 0, and the fail registers read 0. If the start is refused, the
+  previous values return once the answer has crossed back, a few ``pclk``
+  cycles later.
+* A write to ``CONFIG`` reaches ``clk`` within about four ``pclk`` cycles.
 
 10 Ordering and Collisions
 ==========================
@@ -377,14 +427,16 @@ table says so.
 +------------------------------------+----------------------------------------------------------------+
 | Case                               | Outcome                                                        |
 +====================================+================================================================+
-| Read of a cell whose write is      | The written data is returned.                                  |
+| Read of a cell whose write is      | The newest written data is returned.                           |
 | still in the bank's holding buffer |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | Read and write of the same page    | The read returns the data being written.                       |
 | reach a bank in one cycle          |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | Read and holding-buffer drain on   | The read goes first and keeps its six-cycle latency. The drain |
-| the same row in one cycle          | waits for a cycle in which the row is not read.                |
+| the same row in one cycle          | waits for a cycle in which the row is not read, and a held     |
+|                                    | write can wait as long as every read of its bank goes to its   |
+|                                    | row.                                                           |
 +------------------------------------+----------------------------------------------------------------+
 | Page record and the page's entry   | ``qm_valid`` is sent only after the page's entry is written    |
 | and cells                          | and its cells have been passed to their banks. A read          |
@@ -395,8 +447,9 @@ table says so.
 | page's ``qm_valid``, or before     |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | Two groups request the same bank   | One is granted in that cycle and the other waits in its queue. |
-| in one cycle                       | Which goes first is free. The waiting request's latency        |
-|                                    | exceeds six cycles.                                            |
+| in one cycle                       | Which goes first is free. A request at the head of its queue   |
+|                                    | is granted within four cycles, and the waiting request's       |
+|                                    | latency exceeds six cycles.                                    |
 +------------------------------------+----------------------------------------------------------------+
 | Two groups read the same cell      | Both receive the same data. The order of the returns is free.  |
 +------------------------------------+----------------------------------------------------------------+
@@ -420,17 +473,25 @@ table says so.
 | Record for a page in the batch     | Merged or walked in that batch. The page is freed once.        |
 | that frees it                      |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Record for a page after the access | The page is free. The span is dropped and ``DROPPED`` is       |
+| Record for a page after the access | The page is free. The record is dropped and ``DROPPED`` is     |
 | that frees it                      | incremented.                                                   |
++------------------------------------+----------------------------------------------------------------+
+| More records for a packet than its | Each page is freed by the first access at which its credited   |
+| replication count                  | sum reaches the count. A later record finds the page free and  |
+|                                    | is dropped, unless the page has been allocated again.          |
 +------------------------------------+----------------------------------------------------------------+
 | Record for a page that has been    | Applied to the new packet. This is not detected.               |
 | freed and allocated again          |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Reclaim read of a page with a      | The read waits or takes the pending value. No increment is     |
-| pending reclaim write              | lost.                                                          |
+| Span record of a packet stored     | Dropped and counted, or applied to a new packet, by the rule   |
+| before a core reset                | of section 7.                                                  |
 +------------------------------------+----------------------------------------------------------------+
-| Writer and reclaim on one          | The writer wins. Reclaim retries in the next cycle in which    |
-| page-table macro in one cycle      | the writer leaves the macro free.                              |
+| Reclaim read of a page with a      | The read waits until that access is done. No increment is      |
+| reclaim access pending or in       | lost.                                                          |
+| flight                             |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Writer and reclaim on one          | The writer wins. Reclaim retries unchanged in the next cycle.  |
+| page-table macro in one cycle      |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | Page freed and allocated again     | The freeing access writes nothing. The page enters the free    |
 |                                    | list after reclaim's last access to its entry, and the writer  |
@@ -442,8 +503,9 @@ table says so.
 | Free-list pop and push on one      | Both take effect. The pushed page joins the tail and is not    |
 | queue in one cycle                 | the page popped in that cycle.                                 |
 +------------------------------------+----------------------------------------------------------------+
-| No free page for the next page     | ``in_ready`` falls until a page is available. One to three     |
-|                                    | freed pages in a combining register are enough for it to rise. |
+| No free page for the next page     | ``in_ready`` falls until a page is available. One freed page   |
+|                                    | is enough, and the writer can take it one cycle after it is    |
+|                                    | pushed.                                                        |
 +------------------------------------+----------------------------------------------------------------+
 | Span log full                      | ``span_ready`` of that group is 0 until a record has been      |
 |                                    | drained.                                                       |
@@ -451,35 +513,38 @@ table says so.
 | Packet with replication count 0    | Accepted and discarded. No page, no record, and ``DISCARDED``  |
 |                                    | is incremented once.                                           |
 +------------------------------------+----------------------------------------------------------------+
-| MBIST start in the same cycle as a | A transfer with valid and ready both 1 is accepted and         |
-| cell, request or span record       | completed, except a cell that would need a new page, which is  |
-|                                    | discarded. The ready outputs fall within one cycle of the      |
-|                                    | start reaching ``clk``.                                        |
+| MBIST start in the same cycle as a | A transfer with valid and ready both 1 is accepted. Reads and  |
+| cell, request or span record       | span records are completed, and cells follow the drain rules   |
+|                                    | of section 8.                                                  |
 +------------------------------------+----------------------------------------------------------------+
 | MBIST start while a run is in      | Ignored. ``pslverr`` is 0.                                     |
-| Drain or March                     |                                                                |
+| Drain or Run                       |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| MBIST start after done, without a  | Taken. Done and fail are cleared, and the march runs again on  |
-| core reset                         | the closed slice.                                              |
+| MBIST start after done, without a  | Ignored. No run starts, and done and fail keep their values.   |
+| core reset                         | Busy reads 1 only while the start is on its way to ``clk``.    |
 +------------------------------------+----------------------------------------------------------------+
-| Core reset in the same cycle as an | The start is discarded and not kept for later, and no run      |
-| APB start                          | starts. Busy, done and fail read 0 after the reset, because    |
-|                                    | the write cleared done and fail. A core reset never starts a   |
-|                                    | run.                                                           |
+| MBIST start written while an       | Ignored.                                                       |
+| earlier start is on its way to     |                                                                |
+| ``clk``                            |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Core reset in the same cycle as an | The start is dropped and not kept for later, and no run        |
+| APB start                          | starts. Busy, done and fail return to the values they had      |
+|                                    | before the start. A core reset never starts a run.             |
 +------------------------------------+----------------------------------------------------------------+
 | Core reset during a run            | The run state returns to Idle and busy falls. The collars      |
-|                                    | return to their functional inputs, the ports reopen when the   |
-|                                    | slice is ready, and done and fail keep the 0 that the start    |
-|                                    | write left.                                                    |
+|                                    | return to their functional inputs, and the ports reopen when   |
+|                                    | the slice is ready. Done and fail keep the 0 that the taken    |
+|                                    | start left, and a new run may be started.                      |
 +------------------------------------+----------------------------------------------------------------+
-| Core reset after done              | Busy stays 0, and done and fail are kept. The ports reopen     |
-|                                    | when the slice is ready.                                       |
+| Core reset after done              | Busy stays 0, and done and fail are kept. The collars return   |
+|                                    | to their functional inputs, the ports reopen when the slice is |
+|                                    | ready, and a new run may be started.                           |
 +------------------------------------+----------------------------------------------------------------+
 | ``presetn`` during a run           | Done and fail are cleared and the run goes on. Busy follows    |
-|                                    | the run state once the first status snapshot has arrived.      |
+|                                    | the run state once ``pready`` has risen.                       |
 +------------------------------------+----------------------------------------------------------------+
-| ``presetn`` asserted when the      | The completion is not recorded. Done stays 0 until a later run |
-| march completes                    | completes.                                                     |
+| ``presetn`` asserted when the run  | The completion is not recorded. Done stays 0 until a run after |
+| completes                          | the next core reset completes.                                 |
 +------------------------------------+----------------------------------------------------------------+
 | ``presetn`` just after an MBIST    | The start may or may not reach ``clk``. Busy shows which.      |
 | start write                        |                                                                |
@@ -494,7 +559,7 @@ table says so.
 |                                    | the value before or after the reset.                           |
 +------------------------------------+----------------------------------------------------------------+
 | APB read of a counter in the cycle | The value before or after the increment is returned, within    |
-| of its increment                   | the 40-cycle age of section 9.                                 |
+| of its increment                   | the 70-cycle age of section 9.                                 |
 +------------------------------------+----------------------------------------------------------------+
 
 11 Partition Ports
@@ -534,13 +599,18 @@ Port           Direction Width Description
 All inputs are registered on entry and all outputs come from flops. Each
 crossing gives the top 600 ps and the partition 400 ps, and one constraint
 set holds in all four placements. The writer holds four credits for each
-bank, and each drained holding-buffer entry returns one ``wr_credit`` pulse.
-``rst_n`` is the synchronized core reset, registered once in the top and once
-more inside the partition.
+bank, and each drained holding-buffer entry returns one ``wr_credit`` pulse,
+at the edge at which the macro takes the write. ``rst_n`` is the synchronized
+core reset, registered once in the top and once more inside the partition, so
+the partition leaves reset two cycles after the top. The top ignores
+``rd_valid`` for three cycles after a core reset. In the RTL ``scan_out`` is
+tied low and ``scan_in`` and ``test_mode`` are unused, because the chains are
+stitched in the flow.
 
 A read reaches the partition input register at edge 2 of the read pipeline,
 is taken from its queue or bypassed at edge 3, and is in the read data
 register at edge 4. ``gnt_valid`` and ``gnt_group`` arrive with the requests
-of the same cycle and name the queue that the partition reads. When that
-queue is empty, the arriving request of the granted group is taken
-directly.
+of the same cycle and name the queue that the partition reads. A request
+that reaches an empty queue in the cycle of its own grant bypasses the
+queue. The top counts the requests of each queue, those on their way
+included, and sends no request to a queue that holds ``REQ_QUEUE_DEPTH``.

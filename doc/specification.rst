@@ -19,22 +19,29 @@ read out. A chip carries 16 slices, one per ingress pipe, ahead of its HBM.
 The slice is built in ASAP7 for 1.0 GHz. It consists of one hardened bank
 partition, ``pbuf_bank``, which is placed four times, and the top level,
 ``pbuf_top``, which contains the remaining logic and seven macros. The main
-figures are given in the following table.
+figures are given in the following table, with the source of each.
 
-============== ======================================================
-Item           Value
-============== ======================================================
-Main clock     ``clk``, 1.0 GHz at SS, 0.63 V, 100 C
-APB clock      ``pclk``, 100 MHz, asynchronous to ``clk``
-Storage        512 pages of four 256-bit cells (64 KiB)
-Write rate     one cell per cycle
-Read rate      up to three cells per cycle over four egress groups
-Reclaim peak   one page per cycle with ingress idle
-Read latency   six cycles without contention
-Macros         39, of which 32 are in the partitions and 7 at the top
-Standard cells about 101,000 (planned)
-Die            about 196 x 392 um (derived)
-============== ======================================================
+============== ============================================ ====================
+Item           Value                                        Source
+============== ============================================ ====================
+Main clock     ``clk``, 1.0 GHz at SS, 0.63 V, 100 C        target
+APB clock      ``pclk``, 100 MHz, asynchronous to ``clk``   target
+Storage        512 pages of four 256-bit cells (64 KiB)     RTL
+Write rate     one cell per cycle                           target, section 14
+Read rate      up to three cells per cycle                  target, section 14
+Reclaim        one page per cycle with ingress idle         target, section 14
+Read latency   six cycles without contention                RTL, section 8
+Macros         39, of which 32 are in the partitions        RTL
+Cells          about 101,000                                planned, section 13.3
+Die            about 196 x 392 um                           derived, section 11
+============== ============================================ ====================
+
+Figures in this document carry their source. A bench run is a run of the
+top-level testbench, ``tb/pbuf_tb.sv`` with ``+test=NAME``, as the sign-off
+bench check runs it with seed 1. A unit bench is a testbench under
+``tb/unit``. A model is a file under ``model``, and a flow run is a record
+under ``runs``. Figures that no run has measured are marked as planned or
+derived.
 
 The units and the level that holds each of them are listed in the following
 table.
@@ -49,8 +56,7 @@ Bank partition ``pbuf_bank`` One cell of each page, write holding buffer, read r
 Read crossbar  top           Request registers, scheduler, return multiplexers and output
                              registers
 Span logs      top           One log of span records per egress group
-Reclaim engine top           Batch table, page-table scheduling, allocated map and free-list
-                             push
+Reclaim engine top           Batch table, page-table lanes, allocated map and free-list push
 Page table     top           Link, replication count, drained sum and last-page flag of each
                              page
 Free list      top           Four queues of page IDs in one macro
@@ -82,30 +88,48 @@ Interface Specification. This document gives the design behind them.
 2.1 Writer
 ----------
 
-The writer accepts one cell per cycle on the west edge through a skid buffer.
-It holds a prefetched next-page ID, so that the link of a page is known
-before the page is full. For each page it takes an ID from the free list and
-writes cell k of page P to bank (k + P[1:0]) mod 4. Each bank can hold four
-writes that it has not yet drained, and the writer counts them with four
-credits per bank, one returned with each ``wr_credit`` pulse.
+The writer takes cells from the west edge into a two-entry skid buffer. In
+each cycle it handles the cell at the head of the buffer, provided that the
+cell's page and a holding-buffer credit for its bank are available. Cell k of
+page P goes to bank (k + P[1:0]) mod 4. One 256-bit data register and one
+page register feed all four banks, and each bank takes the write with its own
+valid. The bank write leaves the writer one cycle after the cell is handled.
+
+Pages are taken from the free list by the following rules, where b is the
+bank of the previous cell written.
+
+* The SOP cell takes the packet's first page from queue (b + 1) mod 4, so
+  that cell 0 of the page lands in the bank after b. After a core reset b is
+  3, and the first page is page 0.
+* Each further page is taken together with the fourth cell of the page
+  before it, from queue P[1:0] of that page, which continues the same
+  rotation. The link is then known when the entry of the page before is
+  written.
+* When the chosen queue is empty, the longest queue is used. The longest
+  queue is a registered choice, and the lower queue number wins a tie.
+* Cells of a packet with replication count 0 do not change b.
+
+This rule rotates writes through the banks at any packet length, so that
+short packets do not pile their cells and their reads into one bank.
 
 The page-table entry of a page is written when the page's last cell is
-accepted, which is its fourth cell or the cell with EOP. Writing it then,
-and not when the page starts, lets the writer set the last-page flag on the
-final page of a packet. After the entry is written and the page's cells have
-been passed to their banks, the writer sends the page's record to the queue
-manager. It costs one page-table write per page.
+handled, which is its fourth cell or the cell with EOP. The entry holds the
+packet's replication count, a sum of 0, the link to the next page and the
+last-page flag. The link is 0 and the flag is set on the packet's last page.
+This is one page-table write per page. The page's queue-manager record leaves
+one cycle after the entry write and the page's last bank write.
 
-Each new page is taken from the free-list queue that places cell 0 in the
-bank after the bank of the previous cell written. When that queue is empty,
-the writer takes the longest queue, and the lowest queue number on a tie.
-After a core reset the first page comes from queue 0. This rule rotates
-writes through the banks at any packet length, so that short packets do not
-pile their cells and their reads into one bank.
+The writer holds four credits for each bank, one per holding-buffer entry. A
+returned ``wr_credit`` pulse is registered before the credit is used again.
+``in_ready`` comes from a flop and is 0 while the skid buffer is full, which
+happens when its head cell waits for a page or a credit. One more cell can
+therefore be accepted after the writer stalls. ``in_ready`` is also 0 during
+a core reset and the free-list fill after it, and from the cycle after the
+MBIST run state closes the ports (section 9.2).
 
 A packet with a replication count of 0 is accepted cell by cell and
-discarded. It allocates no page, sends no record and increments
-``DISCARDED`` once.
+discarded. It takes no page, sends no record and increments ``DISCARDED``
+once, at its SOP cell.
 
 2.2 Bank partition
 ------------------
@@ -117,76 +141,153 @@ and macro s of a row holds bits [64s+63:64s] of the cell. All inputs are
 registered on entry and all outputs come from flops.
 
 Writes enter a four-entry holding buffer, which accepts one write per cycle.
-An entry drains to its row in a cycle in which that row is not read, and each
-drained entry sends one ``wr_credit`` pulse to the writer. A read takes
-priority over a drain on the same row, and a read of a page whose cell is
-still in the buffer is given the held data.
+In each cycle one entry drains to the row that the read of that cycle does
+not use, the oldest such entry first, or the oldest entry when there is no
+read. Each drained entry sends one ``wr_credit`` pulse, at the edge at which
+the macro takes the write. Reads never wait for writes, so a held write can
+wait as long as every read of its bank goes to its row, and the writer then
+stalls when that bank's credits run out. A read of a page whose cell is
+still held returns the newest held copy, including a write that is still in
+the partition input register.
 
 Four read request queues, one per egress group, hold the page and tag of each
-request. Each is ``REQ_QUEUE_DEPTH`` entries deep. In each cycle the bank reads
-the queue that the top grants, or takes the arriving request directly when
-that queue is empty, and captures the data of the selected row in the read
-data register together with group and tag.
+request. Each holds ``REQ_QUEUE_DEPTH`` requests in a head register and a
+circular store of ``REQ_QUEUE_DEPTH`` - 1 entries. In each cycle the bank
+reads the head of the queue that the top grants. A request that reaches an
+empty queue in the cycle of its grant bypasses the queue. The selected row's
+data is captured in the read data register together with group and tag.
+Returns from one bank to one group keep request order.
 
-``REQ_QUEUE_DEPTH`` is the sizing parameter of the partition. It is 16 until
-trial synthesis sets it between 8 and 24. It is a package constant in
-``pbuf_pkg``, because the top's scheduler counts the same queues and a
-hardened partition takes no parameter override.
+The holding-buffer entries and the read data register are clocked through
+``pbuf_clock_gate``, and the ``wr_data`` input register loads every cycle.
+Data registers have no reset, and valid and control registers do. The collar
+select is the registered ``mbist_run``. In the RTL ``scan_out`` is tied low
+and ``scan_in`` and ``test_mode`` are unused, because the chains are stitched
+in the flow.
+
+``REQ_QUEUE_DEPTH`` is the sizing parameter of the partition, a package
+constant in ``pbuf_pkg`` because the top's scheduler counts the same queues
+and a hardened partition takes no parameter override. The partition is built
+at 16. The following table gives the saturated read rate at each depth of the
+accepted range, from the read-path unit bench ``tb/unit/pbuf_read_tb.sv``
+with four groups reading uniformly over the banks, and the partition size
+from the flow run ``bank_queue_depth``, whose cell counts include the eight
+macros.
+
+===== ====================== ====== ===============
+Depth Reads per 1,000 cycles Cells  Cell area (um2)
+===== ====================== ====== ===============
+8     3,648                  9,503  1,389
+16    3,826                  12,285 1,746
+24    3,913                  15,123 2,103
+===== ====================== ====== ===============
 
 2.3 Read crossbar
 -----------------
 
-The crossbar registers each group's request at the east edge and routes it to
-bank (cell + page[1:0]) mod 4. Its scheduler keeps a count of each (bank,
-group) queue and grants at most one group per bank and one bank per group in
-each cycle. Returns therefore never collide at a data port, and the latency
-of a request that meets no other request for its bank stays fixed. Return
-multiplexers select each group's data, and the east-edge output registers
-drive ``rd_valid``, ``rd_data`` and ``rd_tag``. The ready output of a group
-comes from a flop and falls while one of the group's bank queues could
-overflow, counting the requests in flight.
+Each group's request enters a two-entry register at the east edge, which
+stores the target bank (cell + page[1:0]) mod 4 in place of the cell. The
+head request moves into the scheduler's register for its bank while that
+bank's queue count for the group is below ``REQ_QUEUE_DEPTH``. The count
+includes the requests on their way to the partition and equals the
+partition queue's occupancy two cycles later.
+
+The scheduler grants at most one group per bank and one bank per group in
+each cycle. It is a wavefront over the 4 x 4 bank-by-group matrix whose
+first diagonal advances every cycle, so a waiting pair is granted within four
+cycles. Returns therefore never collide at a data port, and a request that
+meets no other request for its bank keeps the latency of section 8. The
+return multiplexers follow each grant to its bank's read data, and the
+east-edge output registers, which are clock gated, drive ``rd_valid``,
+``rd_data`` and ``rd_tag``.
+
+``req_ready[g]`` comes from a flop. It falls when the second entry of the
+group's east-edge register is taken, which happens when the head request
+waits for room in its bank queue, so at most two requests of a group wait at
+the east edge. It also falls at the first edge after the MBIST run state
+closes the ports, and a request accepted in the cycle that the ports close is
+still served. For three cycles after a core reset the crossbar ignores bank
+returns, so a read accepted before the reset never returns.
 
 2.4 Span logs
 -------------
 
 Each egress group appends a span record (head page, page count) to its
 log when a copy of a packet has been read out. The logs are four
-``fakeregfile_32x46`` macros of 32 records, one per group. A group's
-``span_ready`` is low while its log is full. Copies never touch the counts in
-the page table, and only the reclaim engine acts on the records.
+``fakeregfile_32x46`` macros, one per group. A log holds 32 records in all,
+counting its input register and three output slots. ``span_ready`` comes from
+a flop and is 0 while the log holds 32 records, during a core reset, and from
+the cycle after the MBIST run state closes the ports. Copies never touch the
+counts in the page table, and only the reclaim engine acts on the records.
 
 2.5 Reclaim engine
 ------------------
 
-The reclaim engine drains the logs round-robin into the batch table of
-section 7, which merges the records of one packet's copies into one span with
-an increment. It walks each span through the page table, following the links,
-for as many pages as the span's page count. Increments are summed per page in
-a flop accumulator, and each page gets one read-modify-write per batch.
+The reclaim engine moves up to two span records per cycle from the logs into
+the filling half of the batch table of section 7. Logs whose front record
+named a head page already in the batch in the previous cycle are taken
+first, because such a record merges, and the others in round-robin order.
+Each record passes a check stage first. A record whose head page is not
+allocated, or whose page count is 0, is dropped there and adds one to
+``DROPPED``. Every other record joins the batch and merges with a span of
+equal head page and equal page count.
 
-Each page-table macro is scheduled separately. In each cycle it performs its
-pending reclaim write, or the read of any span in the batch whose next page
-lies in it. The writer wins any conflict, and reclaim retries in the next
-cycle in which the writer leaves the macro free. To avoid losing an
-increment, a read of a page with a pending reclaim write waits or takes the
-pending value.
+The closed batch is walked by two lanes, one per page-table macro. Lane m
+takes the spans whose next page lies in macro m (P[2] = m) and that have no
+access in flight. Among them it picks the span with the most pages left,
+counting four or more as four, and the lowest index on a tie. A span
+advances one page every four cycles, because the read of a page gives the
+link to the next. Each lane has a request register, which takes, in order of
+priority:
 
-A read-modify-write whose new sum reaches or passes the count writes nothing,
-because the writer rewrites the whole entry when the page is used again. The
-page is pushed to the free list after reclaim's last access to its entry. A
-freeing write-back would otherwise be able to lose to the writer, retry after
-the page had been reallocated, and overwrite the new entry.
+#. the oldest write-back of a two-entry write queue,
+#. the picked span's read, when the write queue is empty and the picked page
+   is neither the page of the request register nor the page of the read in
+   flight,
+#. the write-back computed in that cycle.
 
-A 512-bit allocated map is set when the writer allocates a page and cleared
-when the page is freed. It guards against stale and wrong records as follows.
+A read therefore never passes an access to the same page, and a pending
+write-back always goes ahead of a read. A request is granted unless the
+writer writes the same macro in that cycle, and a refused request retries
+unchanged, so the writer wins every conflict. A span leaves the table when
+the read of its last page is issued, which lets the next batch load while
+that read is in flight.
 
-* A record whose head page is free, or whose page count is 0, is dropped.
-* A walk that reaches a page with the last-page flag before its page count
-  is used up credits the pages up to and including that page and stops there.
-* Each such span increments ``DROPPED`` once. Records merged into one span
-  count once.
-* A record with too small a page count, or whose head is a middle page of a
-  packet, is not detected.
+The result of a read is handled as given in the following table, where s is
+the entry's sum, i the span's increment and c the entry's count.
+
++--------------------------------+--------------------------------------------------------------+
+| Read result                    | Action                                                       |
++================================+==============================================================+
+| Page not allocated when the    | The span ends and i is added to ``DROPPED``. Nothing is      |
+| read was granted               | written and nothing is pushed.                               |
++--------------------------------+--------------------------------------------------------------+
+| s + i >= c                     | The page is freed. Nothing is written, the page is pushed to |
+|                                | the free list in the next cycle, its allocated bit is        |
+|                                | cleared and ``OCCUPANCY`` falls.                             |
++--------------------------------+--------------------------------------------------------------+
+| s + i < c                      | The entry is written back with its sum set to s + i.         |
++--------------------------------+--------------------------------------------------------------+
+| Last-page flag set and pages   | After the action above, the span ends and i is added to      |
+| left in the span               | ``DROPPED``.                                                 |
++--------------------------------+--------------------------------------------------------------+
+| Last page of the span          | After the action above, the span ends.                       |
++--------------------------------+--------------------------------------------------------------+
+
+The freeing access writes nothing, because the writer rewrites the whole
+entry when the page is used again. A write-back of the freeing access could
+otherwise lose to the writer, retry after the page had been allocated again,
+and overwrite the new entry. A macro can make one freeing read per cycle, or
+one read-modify-write every two cycles.
+
+A 512-bit allocated map is set one cycle after the writer takes a page from
+the free list and is cleared by the freeing read. ``OCCUPANCY`` counts the
+set bits, so it includes a page that the writer has taken and not yet
+completed. The map and the last-page flag catch the stale and wrong records
+of the check stage and of the table above. A record with too small a page
+count, or whose head is a middle page of a packet, is not detected.
+``DROPPED`` counts records, because a span that merged n records adds n when
+it ends early, and it saturates at 0xFFFF.
 
 2.6 Page table
 --------------
@@ -199,8 +300,7 @@ an entry are given in the following table.
 ===== ========= ================================================================
 Bits  Field     Content
 ===== ========= ================================================================
-8:0   ``link``  Next page of the packet, written from the writer's prefetched
-                page ID
+8:0   ``link``  Next page of the packet, 0 on the last page
 13:9  ``count`` Replication count of the packet, 1 to 31
 18:14 ``sum``   Copies drained so far, written as 0 by the writer
 19    ``last``  Set on the last page of the packet
@@ -214,30 +314,31 @@ The free list keeps four queues of page IDs, one for each value of P[1:0], in
 one ``fakeregfile_128x64`` macro. Each queue owns a region of 32 words that
 hold four IDs each in 16-bit slots, with a prefetch register at its head and
 a combining register at its tail. A queue whose region is empty is served from
-its combining register, so that a few freed pages are usable before a word is
-complete. The free list accepts two freed pages in one cycle, one from each
+its combining register, so that a freed page can be taken one cycle after it
+is pushed. The free list accepts two freed pages in one cycle, one from each
 page-table macro, also when both go to the same queue.
 
-After a core reset the queues are filled with IDs 0 to 511, queue q receiving
-q, q + 4, q + 8 and so on in order. The fill writes the 128 words at one word
-per cycle, and ``in_ready`` rises about 130 cycles after the reset ends.
+After a core reset the queues are filled with IDs 0 to 511, so that queue q
+first hands out q, q + 4, q + 8 and so on. The fill writes the 128 words at
+one word per cycle and ends about 135 cycles after its reset is released
+(free-list unit bench ``tb/unit/pbuf_page_free_list_tb.sv``). ``in_ready``
+stays 0 until it ends.
 
 2.8 APB block
 -------------
 
-The APB block is an APB3 slave on ``pclk``. It holds ``CONFIG``, issues the
-MBIST start command, and presents snapshots of the ``clk`` counters and the
-MBIST status. Its registers are given in the Apricot-PBUF Interface
+The APB block is an APB3 slave on ``pclk``. It holds ``CONFIG``, sends the
+MBIST start command to ``clk``, and presents the ``clk`` counters and the
+MBIST status as snapshots that a handshake refreshes continuously. Its
+registers and access rules are given in the Apricot-PBUF Interface
 Specification, section 9.
 
 2.9 Memories
 ------------
 
-Each macro sits behind a wrapper that contains its MBIST collar. The
-testbench uses behavioural models of all four macros, because the kit ships
-no usable simulation model of the register files and its RAM models OR a
-write into the old word. All of them have their pins on one long edge on M4 and blocks M1 to
-M4. The macros are listed in the following table.
+Each macro sits behind a wrapper that contains its MBIST collar. All of them
+have their pins on one long edge on M4 and block M1 to M4. The macros are
+listed in the following table.
 
 ========== ====================== ============ ===== ========= ===================
 Use        Kit macro              Size (um)    Count Level     Wrapper
@@ -247,6 +348,14 @@ Page table ``fakeram7_256x32``    8.36 x 42.0  2     top       ``pbuf_mem_256x32
 Free list  ``fakeregfile_128x64`` 8.36 x 33.6  1     top       ``pbuf_mem_128x64``
 Span log   ``fakeregfile_32x46``  6.08 x 16.8  4     top       ``pbuf_mem_32x46``
 ========== ====================== ============ ===== ========= ===================
+
+The testbenches use the project's own behavioural models of all four macros,
+because the kit ships no usable simulation model of the register files and
+its RAM models OR a write into the old word. In these models a RAM write
+replaces the word and leaves the read data unchanged, and read data is
+registered and held while the macro is not read. In a register file, a read
+and a write of one word in one cycle return the old word. The kit leaves that
+case undefined, and the design never relies on it.
 
 3 Clocks and Resets
 ===================
@@ -265,28 +374,39 @@ Clock    Period Modes               Logic
 ``pclk`` 10 ns  all                 APB registers
 ======== ====== =================== =======================================
 
-Wide register groups with an enable are clocked through ``pbuf_clock_gate``,
-a wrapper around ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``. The
-top clock tree starts at the centre of the top region and balances the
-partitions' clock pins, allowing for their internal insertion delay, against
-the top registers.
+Wide register groups with an enable are clocked through
+``pbuf_clock_gate``, a wrapper around ``ICGx1_ASAP7_75t_R`` whose test enable
+is ``scan_en``. The top clock tree starts at the centre of the top region
+and balances the partitions' clock pins, allowing for their internal
+insertion delay, against the top registers.
 
 3.2 Clock-domain crossings
 --------------------------
 
-All crossings go through ``pbuf_sync`` stages. They are listed in the
+All crossings go through ``pbuf_sync``, two flops, or carry data that is
+held while a synchronized signal qualifies it. They are listed in the
 following table.
 
 ====================== ======== ======== ================================================================
 Signal                 From     To       Method
 ====================== ======== ======== ================================================================
-MBIST start            ``pclk`` ``clk``  Command, discarded when it arrives while the core is in reset
-``BATCH_WINDOW``       ``pclk`` ``clk``  Held value, taken over by a synchronized handshake
-Run state (busy)       ``clk``  ``pclk`` Level through ``pbuf_sync``
-Completion, fail bits  ``clk``  ``pclk`` Held in ``clk`` and latched in ``pclk`` on completion
-Occupancy and counters ``clk``  ``pclk`` Snapshot by a synchronized handshake, at most 40 ``clk`` cycles
-                                         old when read
+Start request          ``pclk`` ``clk``  Level held until acknowledged, through ``pbuf_sync``
+Start acknowledge      ``clk``  ``pclk`` Level through ``pbuf_sync``, with a held bit that tells whether
+                                         the start was taken
+Snapshot request       ``pclk`` ``clk``  Toggle through ``pbuf_sync``, which also loads the held
+                                         ``BATCH_WINDOW`` into ``clk``
+Snapshot acknowledge   ``clk``  ``pclk`` Toggle through ``pbuf_sync``, which loads the held
+                                         ``OCCUPANCY``, ``DROPPED`` and ``DISCARDED`` into ``pclk``
+Run busy               ``clk``  ``pclk`` Level through ``pbuf_sync``
+Run done               ``clk``  ``pclk`` Level through ``pbuf_sync``, whose rising edge loads the held
+                                         39 fail bits into ``pclk``
+``rst_n``               port     ``clk``  ``pbuf_reset_sync``
+``presetn``            port     ``pclk`` ``pbuf_reset_sync``
 ====================== ======== ======== ================================================================
+
+The age of a status value when it is read, and the time that a ``CONFIG``
+write takes to reach ``clk``, are given in the Apricot-PBUF Interface
+Specification, section 9.
 
 3.3 Resets
 ----------
@@ -295,15 +415,14 @@ Each domain has an active-low reset, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``. Each passes through a ``pbuf_reset_sync`` of two
 stages, and the logic is reset synchronously from its output, because no
 ASAP7 scan flop has an asynchronous reset. The clock must run while its reset
-is held, for at least eight cycles of ``clk`` or four cycles of ``pclk``. The
-partitions receive the synchronized core reset registered in the top and
-registered again inside.
+is held. The partitions receive the synchronized core reset registered once
+in the top, and register it once more inside, so they leave reset two cycles
+after the top.
 
-While the logic behind a port is in reset, that port accepts no transfer. The
-ready outputs ``in_ready``, ``req_ready`` and ``span_ready`` are 0 while the
-top or any partition is in reset, and ``in_ready`` stays 0 after it until the
-free-list fill has ended. ``pready`` is 0 while the ``pclk`` domain is in
-reset. The effect of each reset alone is given in the following table.
+While the logic behind a port is in reset, that port accepts no transfer.
+The timing of the ports around each reset is given in the Apricot-PBUF
+Interface Specification, section 7. The effect of each reset alone is given
+in the following table.
 
 +-------------------+------------------------------------------+------------------------+--------------------------------+
 | Reset             | Lost                                     | Kept                   | Ports                          |
@@ -316,15 +435,13 @@ reset. The effect of each reset alone is given in the following table.
 |                   | ``DISCARDED`` and the MBIST run state    |                        |                                |
 +-------------------+------------------------------------------+------------------------+--------------------------------+
 | ``presetn`` alone | ``CONFIG``, which returns to 64, and the | All ``clk`` state,     | ``pready`` is 0. Traffic ports |
-|                   | MBIST done and fail bits                 | traffic and a march in | keep working.                  |
+|                   | MBIST done and fail bits                 | traffic and a run in   | keep working.                  |
 |                   |                                          | progress               |                                |
 +-------------------+------------------------------------------+------------------------+--------------------------------+
 
-A span record that arrives after a core reset for a packet stored before it
-names a free page and is dropped and counted. A record that arrives after
-that page has been allocated again cannot be told apart from a valid one,
-so the egress groups must not send records for packets stored before a core
-reset.
+The ``clk`` copy of ``BATCH_WINDOW`` returns to 64 on a core reset and takes
+the value of ``CONFIG`` again with the next snapshot, within about 60 cycles
+and before the free-list fill ends.
 
 4 Modes
 =======
@@ -337,7 +454,7 @@ Mode      ``scan_en`` ``test_mode`` ``clk`` ``pclk`` Behaviour
 ``func``  0           0             1.0 ns  10 ns    Normal traffic
 ``shift`` 1           1             10 ns   10 ns    Scan chains shift, both clocks from one tester waveform
 ``mbist`` 0           0             1.0 ns  10 ns    Run state set, ports closed, collars on the march after the
-                                                     drain
+                                                     drain and held in test until a core reset
 ========= =========== ============= ======= ======== ================================================================
 
 In ``mbist`` the ports are those of ``func``. The run state in ``clk``, set by
@@ -368,19 +485,22 @@ Free-list queue    P[1:0]
 The page-table macro is selected by P[2] and not by P[0]. The writer steers
 P[1:0] to rotate cells through the banks. With four-cell packets all pages
 then come from one free-list queue and share P[1:0]. Bit 2 is not steered,
-and the pages of any packet length spread over both page-table macros. The same choice
-lets both macros free a page of one queue in the same cycle, which is why the
-free list accepts two pushes into one queue.
+and the pages of any packet length spread over both page-table macros. The
+same choice lets both macros free a page of one queue in the same cycle,
+which is why the free list accepts two pushes into one queue.
 
 6 Page-Table Budget
 ===================
 
+6.1 Accesses
+------------
+
 The two single-port page-table macros together give two accesses per cycle.
 A page costs one access from the writer and two for each read-modify-write
 that reclaim makes on it, one per batch in which copies of its packet drain.
-The read-modify-write that brings the sum to the count is a read alone,
-because it writes nothing. The budget takes the load as evenly shared between
-the macros, which holds on average because the writer does not steer P[2].
+The read that brings the sum to the count is a read alone, because it writes
+nothing. The load is shared evenly between the macros on average, because
+the writer does not steer P[2].
 
 When the span records of a packet's three copies reach the batch table within
 the batch window of each other, the copies fall in at most two consecutive
@@ -397,33 +517,93 @@ can therefore hold spans of the packets of 2W cycles. The two-batch bound
 holds only while batches close on their window, that is while this stays at
 32 spans or fewer, or at most 0.25 packets per cycle at the default window of
 64 cycles. Packets of four cells or more stay within it at full rate, and
-shorter packets are held to L/4 cells per cycle.
+shorter packets do not. The largest specified skew is ``BATCH_WINDOW`` cycles
+between the first and the last span record of one packet.
 
-The sustained rates that follow from both bounds, for three copies at the
-largest specified skew, are listed in the following table. Accesses per cycle
-and spans per batch are given at one cell per cycle, and rates are in cells
-per cycle. These figures are derived by hand and have not been measured.
+6.2 Sustained rates
+-------------------
 
-============ ============== ================== =============== ========== =========
-Packet cells Pages per cell Accesses per cycle Spans per batch Write rate Read rate
-============ ============== ================== =============== ========== =========
-1            1.00           4.0                128             0.25       0.75
-2            0.50           2.0                64              0.50       1.50
-3            0.33           1.3                43              0.75       2.25
-4            0.25           1.0                32              1.00       3.00
-5            0.40           1.6                26              1.00       3.00
-8            0.25           1.0                16              1.00       3.00
-16           0.25           1.0                8               1.00       3.00
-============ ============== ================== =============== ========== =========
+The sustained write rates in the following table come from the budget model
+``model/pbuf_budget.py``. It is a cycle model of the writer, the free list,
+the span logs, the batch table and the two page-table lanes, at the default
+window of 64 cycles, 32 spans per batch and the macro select P[2]. Each copy
+is read by one group at one cell per cycle, and group g starts its copy
+g x skew / 3 cycles after the packet is stored, so that the records of one
+packet arrive up to the skew apart. The model drains one span record per cycle, while
+the RTL drains two, so its rates for short packets are a lower bound on the
+RTL's. Rates are in cells written per cycle, and reads are the write rate
+times the number of copies.
 
-At each rate in the table the slice writes at most 0.25 packets per cycle,
-and the span logs receive at most 0.75 records per cycle, which the reclaim
-engine must drain. At a smaller skew more copies merge, and these rates are
-then lower bounds. Full rate holds for packets of four cells or more. The
-reclaim peak of one page every two cycles per macro, one page per cycle in
-all, is reached with ingress idle. The throughput workload sends packets of 4 to 16 cells at one
+==== ====== ==== ==== ==== ==== ==== ==========
+Skew Copies 1    2    3    4    5    6 to 16
+==== ====== ==== ==== ==== ==== ==== ==========
+0    1      0.98 1.00 1.00 1.00 1.00 1.00
+0    2      0.50 1.00 1.00 1.00 1.00 1.00
+0    3      0.34 0.67 1.00 1.00 1.00 1.00
+32   1      0.88 1.00 1.00 1.00 1.00 1.00
+32   2      0.50 1.00 1.00 1.00 1.00 1.00
+32   3      0.33 0.67 1.00 1.00 1.00 1.00
+64   1      0.85 1.00 1.00 1.00 1.00 1.00
+64   2      0.45 1.00 1.00 1.00 1.00 1.00
+64   3      0.31 0.66 1.00 1.00 1.00 1.00
+128  1      0.86 1.00 1.00 1.00 1.00 1.00
+128  2      0.47 0.86 1.00 1.00 1.00 1.00
+128  3      0.32 0.60 0.93 1.00 0.84 1.00
+==== ====== ==== ==== ==== ==== ==== ==========
+
+A skew of 128 cycles is twice the default window and outside the specified
+range, which is where five-cell packets lose their two-batch bound. The same
+model gives the rates of the cases in the following table, with three copies.
+
+========================================================== ===== ==== ===============
+Case                                                       Write Read Reads per page
+========================================================== ===== ==== ===============
+Two cells, 16-span batches closed only when full, skew 80  0.58  1.75 3
+Two cells, 32-span batches with the window, skew 80        0.60  1.81 3
+Four cells, macro select P[0], skew 128                    0.79  2.36 3
+Four cells, macro select P[2], skew 128                    1.00  3.00 3
+Five cells, skew equal to the window                       1.00  3.00 2
+Five cells, skew twice the window                          0.84  2.51 3
+========================================================== ===== ==== ===============
+
+The rates stated for the slice, with three copies to three of the four groups
+and a skew up to ``BATCH_WINDOW``, are given in the following table with the
+bench runs that measure them.
+
+============================== ============================ ============================ ==================
+Packets                        Stated, per 1,000 cycles     Measured, per 1,000 cycles   Bench run
+============================== ============================ ============================ ==================
+Five cells, skew 64            1,000 written, 3,000 read    1,000 written, 3,000 read    ``five``
+Four cells                     1,000 written, 3,000 read    1,000 written, 3,000 read    ``five``
+One cell                       400 written, 1,200 read      573 written, 1,734 read      ``short``
+============================== ============================ ============================ ==================
+
+The rate for packets of 4 to 16 cells is the figure of the bench run
+``workload`` in section 14. Two-cell and three-cell packets are not
+measured, and the model gives their lower bounds. The throughput workload sends packets of 4 to 16 cells at one
 cell per cycle, each with three copies to three of the four groups, and the
 groups read as fast as the slice allows.
+
+6.3 Reclaim rate
+----------------
+
+A burst of reclaim with ingress idle is limited by the lanes. The bench run
+``reclaim`` fills the slice with 16-cell packets of three copies, holds every
+span record, and then releases them together, and its result is given in
+section 14. Single-page packets reclaim more slowly. The reclaim unit bench ``tb/unit/pbuf_page_reclaim_tb.sv`` gives
+1,644 pages per 1,000 cycles for four-page packets and about 500 for one-page
+packets. The budget model, draining one record per cycle, gives the lower
+bounds in the following table.
+
+================ ====== ============================
+Packet length    Copies Pages freed per 1,000 cycles
+================ ====== ============================
+1 cell           1      968
+1 cell           3      345
+4 cells          3      345
+16 cells         1      1,910
+16 cells         3      1,384
+================ ====== ============================
 
 7 Batch Table
 =============
@@ -431,25 +611,27 @@ groups read as fast as the slice allows.
 The batch table holds the spans that reclaim walks. Its parameters are given
 in the following table.
 
-========================= ================================================================
-Item                      Value
-========================= ================================================================
-Spans per batch           32
-Batches                   2, one filling while the other is walked
-Window                    ``BATCH_WINDOW`` in ``CONFIG``, 1 to 255 ``clk`` cycles, 64
-                          after reset
-Closing                   ``BATCH_WINDOW`` cycles after the batch's first record, or when
-                          it holds 32 spans, whichever comes first
-Merging                   A record joins the span with equal head page and equal page
-                          count, and adds one to its increment
-Drain order               Round-robin over the four span logs
-Skew for the stated rates At most ``BATCH_WINDOW`` cycles between the first and the last
-                          record of one packet
-========================= ================================================================
+=========== ====================================================================
+Item        Value
+=========== ====================================================================
+Spans       32 per half
+Halves      2, one filling while the other is walked
+Window      ``BATCH_WINDOW`` in ``CONFIG``, 1 to 255 ``clk`` cycles, 64 after
+            reset. A window of 0 acts as 1.
+Age         Counted from the cycle in which the batch's first record is taken
+            from a log
+Closing     When the age reaches the window or the batch holds 32 spans. Records
+            in the check and merge stages count as spans, to avoid overflow.
+Restart     A batch whose records were all dropped closes empty and starts again
+Merging     A record joins the span with equal head page and equal page count,
+            and adds one to its increment, which saturates at 31
+Swap        When the filling half is closed and no span of the walked half is
+            active. The swap cycle already takes records for the new batch.
+=========== ====================================================================
 
-A closed batch is walked while the other batch fills. If the filling batch
-closes before the walk of the other has ended, it waits, and new records stay
-in the span logs. A full log lowers ``span_ready`` of its group.
+If the filling half closes before the walk of the other has ended, it waits,
+and new records stay in the span logs. A full log lowers ``span_ready`` of its
+group.
 
 The closing rule bounds the number of batches that one packet's copies touch.
 A packet's first record lands in a batch that opened at some time a and closes
@@ -461,27 +643,36 @@ batches, as long as neither closes early on its 32 spans.
 8 Read Pipeline
 ===============
 
-The read latency is six cycles without contention. A request accepted at edge
-0 has its data sampled by the egress group at edge 6. The register stage that
-ends each cycle is given in the following table.
+The read latency is exactly six cycles without contention. A request
+accepted at edge 0 has its data sampled by the egress group at edge 6. The
+register stage that ends each
+cycle is given in the following table.
 
 ==== ========= ================================================================
 Edge Level     Register
 ==== ========= ================================================================
-0    top       Request accepted into the group's east-edge input register
-1    top       Scheduler output, request routed to its bank with the bank's
-               grant
+0    top       Head of the group's two-entry east-edge register, holding the
+               target bank
+1    top       Scheduler register of the bank and group, with the bank's grant
+               valid and group
 2    partition Partition input register
-3    partition Queue or bypass, collar mux, macro address captured
+3    partition Queue head or bypass read, macro address captured, and the
+               access registers (group, tag, forwarding and row selects)
 4    partition Read data register, with holding-buffer forwarding
 5    top       Return multiplexer and east-edge output register
 6    outside   Data sampled by the egress group
 ==== ========= ================================================================
 
-The latency stays within the limit of seven cycles with one stage to spare.
-If placement shows that one top-partition crossing cannot close in one cycle,
-a seventh stage may be added there, and this section and the Apricot-PBUF
-Interface Specification will then state seven.
+A read sees a cell write when the read is accepted at edge Tw - 1 or later,
+where Tw is the edge at which the write leaves the writer's register. The
+page's record leaves no earlier than its last write, and the earliest
+request that the egress may make follows the record by two edges, which
+leaves a margin of three cycles.
+
+The latency is one cycle below the limit of seven. If placement shows that
+one top-partition crossing cannot close in one cycle, a seventh stage may be
+added there, and this section and the Apricot-PBUF Interface Specification
+will then state seven.
 
 9 Memory BIST
 =============
@@ -489,29 +680,35 @@ Interface Specification will then state seven.
 9.1 Collars and controllers
 ---------------------------
 
-All 39 macros have a collar. A collar adds one mux level on the
-address, data and enable pins and none on the read data. Its comparator checks
-the read data against the expected background in the cycle of the access and
-sets a sticky fail bit. The background is solid, with all bits of a word
-equal to one data bit.
+All 39 macros have a collar. A collar adds one mux level on the address,
+data and enable pins and none on the read data. In test the data and the
+expected value are single bits repeated across the word, so the background
+is solid. The comparator checks the read data in the cycle after the read,
+when the macro presents it, and sets a sticky fail bit. The fail bit has no
+reset, and the engine clears it by holding ``bist_clear`` during reset and at
+each start.
 
-Five controllers run March C- in parallel. Each partition has a
-controller over its eight macros, which share address and control. The top
-controller tests the seven top macros, starts the four partition controllers
-through ``mbist_run``, and collects their ``mbist_done`` and ``mbist_fail``.
-The elements of March C- are listed in the following table. Each operation
-takes one cycle, and a macro of N words takes about 10N cycles.
+Five controllers run March C- in parallel. Each partition has a controller
+over its eight macros, which share address and control. The top controller
+tests the seven top macros with one engine for each macro size, starts the
+four partition controllers through ``mbist_run``, and collects their
+``mbist_done`` and ``mbist_fail``. The elements of March C- are listed in the
+following table.
 
-======= ====== ===============
-Element Order  Operations
-======= ====== ===============
-1       either write 0
-2       up     read 0, write 1
-3       up     read 1, write 0
-4       down   read 0, write 1
-5       down   read 1, write 0
-6       either read 0
-======= ====== ===============
+======= ===== ===============
+Element Order Operations
+======= ===== ===============
+1       up    write 0
+2       up    read 0, write 1
+3       up    read 1, write 0
+4       down  read 0, write 1
+5       down  read 1, write 0
+6       up    read 0
+======= ===== ===============
+
+Each operation takes one cycle, so a macro of N words takes 10N cycles. An
+engine signals done four cycles after its last operation, and a 256-word
+macro finishes 2,564 cycles after its start.
 
 9.2 Run and state
 -----------------
@@ -519,70 +716,68 @@ Element Order  Operations
 The run state lives in ``clk`` and is cleared by the core reset alone. Its
 states are given in the following table.
 
-===== ============================= =============== ========== ====
-State Entered on                    Ports           Collars    busy
-===== ============================= =============== ========== ====
-Idle  core reset                    open once ready functional 0
-Drain start taken in Idle or Done   closed          functional 1
-March slice drained                 closed          test       1
-Done  all five controllers finished closed          functional 0
-===== ============================= =============== ========== ====
+===== ================================== ============================= ========== =========================
+State Entered on                         Ports                         Collars    busy
+===== ================================== ============================= ========== =========================
+Idle  core reset                         open once ready               functional 0
+Drain start taken                        closed                        functional 1
+Run   the slice idle for 16 cycles       closed                        test       1
+Done  all five controllers finished      closed                        test       0, one cycle after done
+===== ================================== ============================= ========== =========================
 
-A write of 1 to the start bit is taken in Idle or Done while the core is out
-of reset, and is ignored in Drain and March. A start that reaches ``clk``
-while the core is in reset is discarded and not kept for later. A core reset
-therefore never starts a run. The write clears done and the fail bits in ``pclk``
-whether or not it is taken.
+The start command follows these rules.
 
-In Drain, ``in_ready``, ``req_ready`` and ``span_ready`` are 0. Work already
-accepted is completed. Cells that have a page are written, and a page whose
-last cell has been accepted has its entry written and its record sent.
-Accepted reads return, accepted span records are processed, and the holding
-buffers drain. Cells in the writer's skid buffer that would need a new page
-are discarded, because waiting for a page could block the drain for good and
-the march destroys the stored packets anyway. A page that is still incomplete
-when the skid buffer is empty has no entry written and sends no record. Once
-all units are idle, the collars switch and the march starts.
-
-When all five controllers have finished, the collars return to their
-functional inputs and the ports stay closed. The done bit and the 39 fail bits
-are latched in ``pclk``. The stored packets are lost, and a core reset must
-follow before traffic resumes.
-
-The status bits follow these rules.
-
-* Busy follows the run state through a synchronizer and falls on a core
+* One run is allowed per core reset. A start is taken only in Idle, which is
+  while the core is out of reset and no run has started since the last core
   reset.
-* Done and fail are latched in ``pclk`` when the march completes. They are
-  kept through a core reset and cleared by ``presetn`` or by the next start
-  write.
-* A core reset during a run returns the slice to Idle. Done and fail keep the
-  0 that the start write left.
+* A start written in Drain, Run or Done is ignored. It starts no run, and
+  done and fail keep their values.
+* A start that reaches ``clk`` while the core is in reset is dropped and not
+  kept for later, so a core reset never starts a run.
+* A start written while an earlier start is still on its way to ``clk`` is
+  ignored.
+* A refused or dropped start changes nothing, and no APB error is given.
+
+In Drain the ports are closed and the work already accepted is completed.
+Accepted reads return, accepted span records are processed, and the holding
+buffers drain. The writer takes no more pages from the free list. It writes
+the cells of the pages that it holds, and a fourth cell that would need a link
+page is written with the last-page flag and link 0 in its entry, which ends
+its packet. The other cells in its skid buffer are discarded, as the
+Apricot-PBUF Interface Specification, section 8, gives in full. Waiting for a
+page here could block the drain for good, because the span ports are closed
+and no page can be freed, and the march destroys the stored packets anyway.
+The collars switch once all units have read idle for 16 cycles in a row,
+because a transfer accepted in the cycle that the ports close takes a few
+register stages to reach the unit idles.
+
+When all five controllers have finished, the ports stay closed and the
+collars stay in test until the next core reset, which must follow before
+traffic resumes. The status bits follow these rules.
+
+* Busy follows the run state through a synchronizer, and falls one cycle
+  after done rises and on a core reset.
+* Done and the 39 fail bits are latched in ``pclk`` when the synchronized
+  done rises. They are kept through a core reset, and cleared by
+  ``presetn`` or when a start is taken.
+* A core reset during a run returns the slice to Idle. Done and fail keep
+  the 0 that the taken start left, and a new run may be started.
 * A ``presetn`` pulse during a run clears done and fail, and the run goes on.
-  If ``presetn`` is asserted when the march completes, the completion is not
-  recorded and done stays 0 until a later run completes.
+  If ``presetn`` is asserted when the run completes, the completion is not
+  recorded and done stays 0.
 
 9.3 Run time
 ------------
 
 The 10,000-cycle limit applies to a run started on an idle slice, measured in
 ``clk`` cycles from the APB start write to the cycle in which done reads 1.
-The estimate in the following table is derived by hand and has not been
-measured.
-
-=============================== ===========================
-Step                            Cycles of ``clk``
-=============================== ===========================
-APB write and start crossing    about 25
-Drain of an idle slice          about 10
-March C- on the 256-word macros 2,560 and a few per element
-Completion crossing to ``pclk`` about 30
-Status read that sees done      about 20
-Total                           about 2,650
-=============================== ===========================
-
-A run started in mid-traffic also waits for the drain, which depends on the
-work accepted before the start.
+The bench run ``mbist`` measures it (section 14). Of the measured time, 2,564
+cycles are the march of the 256-word macros and 16 the idle check of the
+drain, and the rest are the start and done crossings and the status reads. A run started in
+mid-traffic also waits for the drain of the work accepted before the start.
+The bench run ``mbist_traffic`` measured 2,720 cycles for a start in
+mid-traffic, and the same time as an idle slice for a start with every page
+allocated and a cell waiting for a page.
 
 10 Scan
 =======
@@ -673,6 +868,11 @@ Strip                              (4,464 - 1,408) / 93 = 32.9 um tall
 Partition height                   88 + 32.9 = 120.9 um, about 120 um
 Utilization at 93 x 120 um         2,500 / (1,408 + 93 x 32) = 57%
 ================================== =============================================================
+
+The flow derives the outline from the synthesized cell area instead of the
+planned one. The flow run ``bank_place_1`` placed the partition at a queue
+depth of 16 in 94.014 x 112.860 um, with 1,969 um2 of cells without taps and a
+utilization of 55.7% with the halos.
 
 The collar muxes and the holding-buffer select land on the 256-bit macro
 inputs in the channels, which are the densest part of the partition.
@@ -845,39 +1045,162 @@ Vt mix                  SLVT at most 28% of the cells of each level
 Timing is signed off flat across both levels with extracted parasitics, in
 all three modes.
 
+
 13.3 Cells
 ----------
 
-The planned cell counts are given in the following table. The queue depth
-``REQ_QUEUE_DEPTH`` is the main lever on the partition's size.
+The cell counts are given in the following table. The planned counts come
+from the requirements, and the measured ones from the flow runs named. The
+queue depth ``REQ_QUEUE_DEPTH`` is the main lever on the partition's size.
 
-============================== ============= ======
-Level                          Cells         Macros
-============================== ============= ======
-``pbuf_bank``, one placement   about 21,000  8
-``pbuf_bank``, four placements about 84,000  32
-``pbuf_top``                   about 17,000  7
-Slice                          about 101,000 39
-============================== ============= ======
+=================== ============= ==================================== ======
+Level               Planned cells Measured cells                       Macros
+=================== ============= ==================================== ======
+``pbuf_bank``       about 21,000  12,400 placed, without taps          8
+                                  (``bank_place_1``)
+``pbuf_top``        about 17,000  42,873 synthesized                   7
+                                  (``pbuf_top_synth_1``)
+Slice               about 101,000 not measured                         39
+=================== ============= ==================================== ======
+
+The top is 2.5 times its plan, and its reclaim engine holds 41% of its
+flops. The partition is below its plan at every depth of the accepted range.
 
 14 Performance Figures
 ======================
 
 The testbench prints the figures in the following table, which the top-level
-limits bound.
+limits bound. The measured values are from the bench runs of the sign-off
+bench check on the RTL.
 
-============================ ============ ============== ========================================================
-FIGURE line                  Run          Limit          Measured
-============================ ============ ============== ========================================================
-``write_cells_per_kcycle``   ``workload`` at least 1,000 Cells accepted per 1,000 cycles in the steady window
-``read_cells_per_kcycle``    ``workload`` at least 3,000 Cells returned per 1,000 cycles in the steady window
-``reclaim_pages_per_kcycle`` ``reclaim``  at least 1,000 Pages freed per 1,000 cycles from the first free to the
-                                                         last, with ingress idle
-``read_latency_cycles``      ``latency``  at most 7      Longest request-to-data latency without contention
-``mbist_cycles``             ``mbist``    at most 10,000 ``clk`` cycles from the APB start write to the cycle in
-                                                         which done reads 1, on an idle slice
-============================ ============ ============== ========================================================
+============================ ============ ============== ======== ========================================================
+FIGURE line                  Run          Limit          Measured Measured quantity
+============================ ============ ============== ======== ========================================================
+``write_cells_per_kcycle``   ``workload`` at least 1,000 1,000    Cells accepted per 1,000 cycles in the steady window
+``read_cells_per_kcycle``    ``workload`` at least 3,000 3,000    Cells returned per 1,000 cycles in the steady window
+``reclaim_pages_per_kcycle`` ``reclaim``  at least 1,000 1,693    Pages freed per 1,000 cycles from the first free to the
+                                                                  last, with ingress idle
+``read_latency_cycles``      ``latency``  at most 7      6        Longest request-to-data latency without contention
+``mbist_cycles``             ``mbist``    at most 10,000 2,640    ``clk`` cycles from the APB start write to the cycle in
+                                                                  which done reads 1, on an idle slice
+============================ ============ ============== ======== ========================================================
 
-The lower rates of section 6 for packets of one to three cells are checked by
-the testbench run ``short``, and the full rate for five-cell packets at the
-largest skew by the run ``five``.
+The stated rates of section 6.2 for single-cell packets are checked by the
+bench run ``short``, and the full rate for five-cell packets at the largest
+specified skew by the bench run ``five``. Every run of that bench check
+passed. No netlist has been simulated yet.
+
+15 Model Checking
+=================
+
+15.1 Models
+-----------
+
+The ordering rules of the page lifecycle are checked with two Murphi models.
+``make model`` compiles them with rumur and runs each with a limit of five
+minutes, outside CI. The models are described in the following table.
+
++---------------------------------+----------------------------------------------+---------------------------------------------+
+| Model                           | Content                                      | Properties checked                          |
++=================================+==============================================+=============================================+
+| ``model/page_lifecycle.m``      | The page lifecycle as messages, from the     | Every page belongs to one packet, the free  |
+|                                 | writer's page allocation through the banks,  | list agrees with the page states, no cell   |
+|                                 | the queue-manager record, the egress reads   | is written to a free page, a record follows |
+|                                 | and span records, to reclaim and the free    | its entry write, every read returns its own |
+|                                 | list, with core reset and MBIST drain. A     | packet's cell, a walk stays on its packet   |
+|                                 | message that a state does not expect is an   | and agrees with the last-page flag, no page |
+|                                 | error.                                       | is credited past its count, and no state is |
+|                                 |                                              | stuck                                       |
++---------------------------------+----------------------------------------------+---------------------------------------------+
+| ``model/reclaim_pipeline.m``    | The reclaim lanes against the writer, cycle  | No increment is lost, no stale or free      |
+|                                 | by cycle, with the batch halves, the read    | entry is read or written, the writer never  |
+|                                 | stage, the pending write list and the        | rewrites an entry with a reclaim access     |
+|                                 | writer's entry writes, and only the stalls   | outstanding, a page is freed only after all |
+|                                 | and bypasses of section 2.5                  | its copies, the write list never overflows, |
+|                                 |                                              | and no state is stuck                       |
++---------------------------------+----------------------------------------------+---------------------------------------------+
+
+Each model is sized at the smallest configuration at which the requests
+collide, and idle fields are left undefined to keep the state count down.
+The sizes, results and what each model leaves out are given in the
+following table.
+
++---------------------------------+----------------------------------------+----------------------+----------------------------------------+
+| Model                           | Size                                   | Result               | Left out                               |
++=================================+========================================+======================+========================================+
+| ``model/page_lifecycle.m``      | 3 pages of 2 cells in 2 banks, 2       | 7,125,097 states, no | Batches of more than 2 spans, the      |
+|                                 | free-list queues, 2 packets of at most | error, 34 s          | pipelining of reclaim (its accesses    |
+|                                 | 3 cells and 2 copies, 2 groups, logs 1 |                      | are atomic), a core reset during an    |
+|                                 | record deep, one batch of 2 spans, at  |                      | MBIST drain, more than one core reset, |
+|                                 | most one core reset                    |                      | ``presetn``, the march, and records    |
+|                                 |                                        |                      | with a wrong head or page count.       |
+|                                 |                                        |                      | A stuck state is found by rumur's      |
+|                                 |                                        |                      | deadlock check, which is not a         |
+|                                 |                                        |                      | liveness proof.                        |
++---------------------------------+----------------------------------------+----------------------+----------------------------------------+
+| ``model/reclaim_pipeline.m``    | 4 pages, 3 of them in page-table macro | 12,346,112 states,   | Resets, MBIST, stale records, the free |
+|                                 | 0, 2 copies per packet, packets of up  | no error, 168 s      | list's queues (it is a set), and the   |
+|                                 | to 2 pages, 2 spans per batch half, 2  |                      | lanes' span pick, for which any        |
+|                                 | groups, logs 1 record deep             |                      | eligible span may be taken             |
++---------------------------------+----------------------------------------+----------------------+----------------------------------------+
+
+15.2 Findings
+-------------
+
+Writing and checking the models set the rules in the following table. Each
+finding is a case that the model reached without the rule, and each is now
+a case of the testbench, in the bench run named.
+
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| Id  | Case without the rule                    | Rule                                     | Bench case                       |
++=====+==========================================+==========================================+==================================+
+| P1  | A lane reads a page while its earlier    | A lane issues no read of the page in its | ``murphi``, copies in one-record |
+|     | access to that page is still in the      | request register or its read stage.      | batches on the same pages        |
+|     | request register or the read stage, and  |                                          |                                  |
+|     | the second read misses the first         |                                          |                                  |
+|     | increment or reads a freed entry.        |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| P2  | A write-back waits after losing to the   | Pending write-backs of a lane go ahead   | ``murphi``, copies in one-record |
+|     | writer, and a read of the same page goes | of its reads.                            | batches on the same pages        |
+|     | ahead of it and misses its increment.    |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| P3  | A freeing write-back loses to the        | The freeing access writes nothing, and   | ``murphi``, four free pages      |
+|     | writer, the page is allocated again, and | the page is pushed after reclaim's last  | reused at once, and ``short``,   |
+|     | the retried write overwrites the new     | access to its entry (R11).               | near full                        |
+|     | entry.                                   |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| P4  | A write-back is computed while a read    | Each lane has a write queue of two       | ``murphi``, copies in one-record |
+|     | takes the request register and an        | entries.                                 | batches on the same pages        |
+|     | earlier write-back waits after a refusal,|                                          |                                  |
+|     | and a one-entry list overflows.          |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| L1  | Every free page waits in a combining     | A queue whose region is empty is served  | ``near_empty``, and ``murphi``,  |
+|     | register for a fourth, and the writer    | from its combining register (R13).       | four free pages reused at once   |
+|     | waits for a page for good.               |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| L2  | MBIST closes the slice while the writer  | In the MBIST drain the writer takes no   | ``mbist_traffic``, start with    |
+|     | waits for a link page. No page can be    | page, and a fourth cell that needs a     | every page allocated and a cell  |
+|     | freed with the span ports closed, so the | link ends its packet (section 9.2).      | waiting for a page               |
+|     | drain never ends.                        |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| L3  | A span record of a packet stored before  | A stale record is dropped only before    | ``core_reset``, stale record in  |
+|     | a core reset arrives after the free-list | the fill ends, and the egress groups     | the first cycle after the reset  |
+|     | fill, when its head page belongs to a    | discard their records at a core reset.   |                                  |
+|     | new packet, and credits that packet.     |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| L4  | A page's record is sent while its last   | The record leaves only after the page's  | ``latency``, fresh pages read    |
+|     | cell is still on its way to the bank,    | cells have been passed to their banks.   | from the cycle after their       |
+|     | and a read reaches the bank first.       |                                          | record                           |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+| L5  | A span record is sent before the copy's  | A group sends a span record only after   | Egress model of the testbench,   |
+|     | last read returns, the page is freed and | the copy's last ``rd_valid`` (R7).       | in every bench run               |
+|     | reused, and the read returns another     |                                          |                                  |
+|     | packet's cell.                           |                                          |                                  |
++-----+------------------------------------------+------------------------------------------+----------------------------------+
+
+The bench run ``murphi`` holds the cases of the reclaim pipeline and the
+free list. It runs the slice with a window of one cycle so that copies of one
+page fall in consecutive batches, with a window of 255 cycles so that they
+merge, with four free pages that are reused as soon as they are freed, and
+with all four span logs filled at once. The other findings are cases of the
+runs named in the table.

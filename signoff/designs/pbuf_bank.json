@@ -35,16 +35,21 @@
       "rtl/pbuf_apb_core.sv",
       "rtl/pbuf_apb_regs.sv",
       "rtl/pbuf_collar_two_port.sv",
+      "rtl/pbuf_free_list.sv",
+      "rtl/pbuf_free_list_queue.sv",
       "rtl/pbuf_mbist.sv",
       "rtl/pbuf_mem_128x64.sv",
       "rtl/pbuf_mem_256x32.sv",
       "rtl/pbuf_mem_32x46.sv",
+      "rtl/pbuf_page_table.sv",
       "rtl/pbuf_reclaim.sv",
       "rtl/pbuf_reclaim_batch.sv",
       "rtl/pbuf_reclaim_lane.sv",
       "rtl/pbuf_reclaim_map.sv",
       "rtl/pbuf_reclaim_walk.sv",
+      "rtl/pbuf_span_log.sv",
       "rtl/pbuf_top.sv",
+      "rtl/pbuf_writer.sv",
       "rtl/pbuf_xbar.sv",
       "rtl/pbuf_xbar_request.sv",
       "rtl/pbuf_xbar_return.sv",
