@@ -13,7 +13,7 @@ package pbuf_pkg;
   localparam int BANKS           = 4;
   localparam int TAG_W           = 6;
   localparam int COPIES_W        = 5;
-  localparam int REQ_QUEUE_DEPTH = 16;
+  localparam int REQ_QUEUE_DEPTH = 24;
   localparam int SPAN_LOG_DEPTH  = 32;
   localparam int BATCH_SPANS     = 32;
   localparam int HOLD_ENTRIES    = 4;

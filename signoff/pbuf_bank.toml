@@ -71,3 +71,11 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ---- Scan ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis; in functional mode scan_en and test_mode are 0"

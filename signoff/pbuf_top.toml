@@ -49,3 +49,11 @@ sdc  = ["flow/sdc/pbuf_top_shift.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["flow/sdc/pbuf_top_mbist.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
+
+# ---- Scan ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis; in functional mode scan_en and test_mode are 0"
