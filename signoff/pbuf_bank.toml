@@ -51,15 +51,8 @@ sdc  = ["flow/sdc/pbuf_bank_mbist.sdc", "flow/sdc/pbuf_bank_interfaces.sdc"]
 # every one of its four placements.
 
 [[timing.port]]
-name      = ["wr_*", "rq_*", "gnt_*", "mbist_run", "rst_n"]
-modes     = ["func", "mbist"]
+name      = ["*"]
 input_ns  = [0.0, 0.6]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = ["rd_*", "wr_credit", "mbist_done", "mbist_fail*"]
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10

@@ -50,6 +50,23 @@ sdc  = ["flow/sdc/pbuf_top_shift.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
 name = "mbist"
 sdc  = ["flow/sdc/pbuf_top_mbist.sdc", "flow/sdc/pbuf_top_interfaces.sdc"]
 
+# ---- Ports outside the locked budgets --------------------------------
+# Scan ports are held by case analysis outside shift, where the top gives
+# them the ingress budget; clocks and resets need only their driver.
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = ["clk", "pclk", "rst_n", "presetn"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # ---- Scan ------------------------------------------------------------
 
 [[inserted]]

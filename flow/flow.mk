@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Make targets for the partition and top flows
+# ----------------------------------------------------------------------
+
+PBUF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PBUF_FLOW  := $(PBUF_ROOT)/flow
+PYTHON_EXE ?= python3
+
+# Every run uses eight threads, so results repeat exactly.
+FLOW_CORES    := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+FLOW_CHECKS   := $(wildcard $(PBUF_FLOW)/scripts/check_*.tcl) $(PBUF_FLOW)/scripts/run_checks.tcl
+
+.PHONY: bank-sdc bank-synth bank-floorplan bank-gp bank-place bank-cts bank-check bank-report \
+        flow-check-tests bank-clean FORCE
+
+# ---- pbuf_bank -------------------------------------------------------
+BANK_RUN     ?= pbuf_bank
+BANK_WORK    := $(PBUF_ROOT)/build/flow/$(BANK_RUN)
+BANK_CONFIG  := $(PBUF_FLOW)/pbuf_bank/config.mk
+BANK_RESULTS := $(BANK_WORK)/results/asap7/pbuf_bank/base
+BANK_REPORTS := $(BANK_WORK)/reports/asap7/pbuf_bank/base
+BANK_ORFS     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
+                WORK_HOME=$(BANK_WORK) NUM_CORES=$(FLOW_CORES) \
+                DONT_USE_CELLS='$(FLOW_DONT_USE)' $(BANK_ARGS)
+
+BANK_SYNTH     := $(BANK_RESULTS)/1_synth.odb
+BANK_FLOORPLAN := $(BANK_RESULTS)/2_floorplan.odb
+BANK_GP        := $(BANK_RESULTS)/3_3_place_gp.odb
+BANK_PLACED    := $(BANK_RESULTS)/3_place.odb
+BANK_CTS       := $(BANK_RESULTS)/4_cts.odb
+
+bank-sdc:       $(BANK_WORK)/pbuf_bank_flow.sdc
+bank-synth:     $(BANK_SYNTH)
+bank-floorplan: $(BANK_FLOORPLAN)
+bank-gp:        $(BANK_GP)
+bank-place:     $(BANK_PLACED)
+bank-cts:       $(BANK_CTS)
+
+$(BANK_WORK)/pbuf_bank_flow.sdc: $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
+	mkdir -p $(BANK_WORK)
+	cat $^ > $@
+
+# ORFS decides whether synthesis is stale.
+$(BANK_SYNTH): $(BANK_WORK)/pbuf_bank_flow.sdc FORCE
+	$(BANK_ORFS) synth
+
+$(BANK_WORK)/outline.mk: $(BANK_SYNTH) $(PBUF_FLOW)/scripts/outline.py
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/outline.py bank \
+	  --stat $(BANK_REPORTS)/synth_stat.txt --out $(BANK_WORK)
+
+$(BANK_FLOORPLAN): $(BANK_WORK)/outline.mk $(BANK_CONFIG) $(wildcard $(PBUF_FLOW)/pbuf_bank/*.tcl) \
+                   $(PBUF_FLOW)/scripts/scan_swap.tcl $(FLOW_CHECKS)
+	$(BANK_ORFS) do-floorplan
+
+# Ports are fixed in the floorplan, so the two steps that would place
+# them are copies.
+$(BANK_GP): $(BANK_FLOORPLAN) $(PBUF_FLOW)/scripts/post_global_place.tcl $(PBUF_FLOW)/scripts/scan_stitch.tcl
+	cp $(BANK_FLOORPLAN) $(BANK_RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(BANK_FLOORPLAN) $(BANK_RESULTS)/3_2_place_iop.odb
+	$(BANK_ORFS) do-3_3_place_gp
+
+$(BANK_PLACED): $(BANK_GP) $(PBUF_FLOW)/scripts/post_detail_place.tcl
+	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(BANK_CTS): $(BANK_PLACED) $(PBUF_FLOW)/scripts/post_cts.tcl
+	$(BANK_ORFS) do-cts
+
+bank-check: $(BANK_PLACED)
+	openroad -python -exit $(PBUF_FLOW)/check_floorplan.py bank $(BANK_PLACED) $(BANK_WORK)
+
+bank-report: $(BANK_PLACED)
+	rm -f $(BANK_REPORTS)/placed_timing.rpt
+	$(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+	test -s $(BANK_REPORTS)/placed_timing.rpt
+
+flow-check-tests: $(BANK_PLACED)
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/check_tests.py $(BANK_RESULTS) $(BANK_WORK)
+
+bank-clean:
+	rm -rf $(BANK_WORK)
+
+FORCE:

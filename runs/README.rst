@@ -1,0 +1,149 @@
+Flow runs
+=========
+
+1 Runs
+------
+
+The flow runs that decided something are listed in the following table.
+Slack is at the slow corner for setup and at the fast corner for hold, on
+the placed database with estimated parasitics, ideal clocks, 5% OCV and
+30 ps setup uncertainty. Overflow is the global placer's final density
+overflow. No run has been routed, so there is no DRC count yet. Area is
+the standard-cell area without taps. The hold figure of the clock tree
+run is after its repair stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `bank_queue_depth`_
+     - synthesis at depths 8, 16, 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,389 to 2,103
+   * - `bank_gp_supply`_
+     - global placement, stopped by its supply check
+     - n/a
+     - n/a
+     - n/a
+     - 0.099
+     - n/a
+     - n/a
+   * - `bank_place_1`_
+     - detailed placement
+     - +164.9
+     - 0.0
+     - -10.1
+     - 0.099
+     - n/a
+     - 1,968.6
+   * - `bank_cts_probe`_, placement
+     - detailed placement, chains by clock net
+     - +165.1
+     - 0.0
+     - -9.7
+     - 0.099
+     - n/a
+     - 1,971.4
+   * - `bank_cts_probe`_, clock tree
+     - clock tree, stopped by RSZ-0060 in hold repair
+     - n/a
+     - n/a
+     - -27.3
+     - n/a
+     - n/a
+     - n/a
+   * - `bank_pdn_ir`_
+     - detailed placement, M5 grid at 1.35 um, depth 16
+     - +163.0
+     - 0.0
+     - -9.9
+     - 0.099
+     - n/a
+     - 1,971.9
+   * - `bank_place_24`_
+     - detailed placement, depth 24
+     - +162.8
+     - 0.0
+     - -10.1
+     - 0.099
+     - n/a
+     - 2,354.3
+   * - `bank_flow_checks`_
+     - synthesis, stopped by a bad constraint on purpose
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `pbuf_top_abstract`_
+     - partition views for the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `pbuf_top_synth_1`_
+     - synthesis, stopped twice by its constraint checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,470 (synthesis)
+   * - `pbuf_top_floorplan_1`_
+     - floorplan, first stopped by its supply check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `pbuf_top_place_1`_ run 1
+     - detailed placement, partition views with a false insertion delay
+     - +31.3
+     - 0.0
+     - -4.0
+     - 0.099
+     - n/a
+     - 6,320.2
+   * - `pbuf_top_place_1`_ run 2
+     - detailed placement
+     - +33.9
+     - 0.0
+     - -2.9
+     - 0.100
+     - n/a
+     - 6,319.5
+   * - `pbuf_top_place_1`_ run 3
+     - detailed placement
+     - +44.7
+     - 0.0
+     - -11.6
+     - 0.100
+     - n/a
+     - 6,368.4
+
+.. _bank_queue_depth: bank_queue_depth.rst
+.. _bank_gp_supply: bank_gp_supply.rst
+.. _bank_place_1: bank_place_1.rst
+.. _bank_flow_checks: bank_flow_checks.rst
+.. _bank_cts_probe: bank_cts_probe.rst
+.. _bank_pdn_ir: bank_pdn_ir.rst
+.. _bank_place_24: bank_place_24.rst
+.. _pbuf_top_abstract: pbuf_top_abstract.rst
+.. _pbuf_top_synth_1: pbuf_top_synth_1.rst
+.. _pbuf_top_floorplan_1: pbuf_top_floorplan_1.rst
+.. _pbuf_top_place_1: pbuf_top_place_1.rst
