@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# pdn.tcl
+# Slice top power grid from the M9 supply pins down
+# ----------------------------------------------------------------------
+
+# ---- Supplies --------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- Top grid --------------------------------------------------------
+# Rails and the M5 and M6 straps serve the top region, where the rows
+# are. M7 to M9 run over the whole die and feed the partitions.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 array breaks the via spacing rule, and the default V8
+# array the stream-out, so both take a wider cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---- Partitions ------------------------------------------------------
+# Each partition brings its supplies up as M6 pins, which the top's M7
+# straps cross and tie down to.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pbuf_bank
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ---- Top RAMs --------------------------------------------------------
+# The RAMs carry their supplies on M4 across the whole macro, so M5
+# straps are laid over each one and tied down to M4 and up to M6.
+define_pdn_grid -name rams -voltage_domains CORE -macro \
+  -cells {fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------
+# top.mk
+# Make targets for the pbuf_top flow
+# ----------------------------------------------------------------------
+
+# Included after flow/flow.mk, whose PBUF_ROOT, PBUF_FLOW, FLOW_DONT_USE
+# and BANK_RESULTS it uses.
+
+# Top runs are pinned to four threads, because the placer's results
+# follow the thread count.
+TOP_CORES := 4
+
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-report top-paths top-clean
+
+# ====================================================================
+# Partition abstract
+# ====================================================================
+
+# The views are written from a snapshot of the partition's database, one
+# corner per openroad run, so that the top keeps a consistent set while the
+# partition flow goes on. The snapshot is taken only when it is missing,
+# because a make prerequisite on the partition's database would rerun
+# the partition flow. Remove it to take a new one.
+TOP_ABSTRACT_STAGE ?= 3_place
+TOP_ABSTRACT_WORK  := $(PBUF_ROOT)/build/flow/pbuf_top_abstract
+TOP_ABSTRACT_DB    := $(TOP_ABSTRACT_WORK)/pbuf_bank_$(TOP_ABSTRACT_STAGE).odb
+TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT_WORK)/pbuf_bank.lef \
+                      $(TOP_ABSTRACT_WORK)/pbuf_bank_slow.lib \
+                      $(TOP_ABSTRACT_WORK)/pbuf_bank_fast.lib
+TOP_ABSTRACT_RUN    = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
+                      WORK_HOME=$(TOP_ABSTRACT_WORK) NUM_CORES=$(TOP_CORES) \
+                      PBUF_ABSTRACT_DB=$(TOP_ABSTRACT_DB) PBUF_ABSTRACT_DIR=$(TOP_ABSTRACT_WORK) \
+                      PBUF_ABSTRACT_STAGE=$(TOP_ABSTRACT_STAGE) \
+                      PBUF_ABSTRACT_SDC='$(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc' \
+                      RUN_SCRIPT=$(PBUF_FLOW)/scripts/top_abstract.tcl run
+
+top-abstract: $(TOP_ABSTRACT_VIEWS)
+
+$(TOP_ABSTRACT_DB):
+	test -s $(BANK_RESULTS)/$(TOP_ABSTRACT_STAGE).odb
+	test -s $(BANK_WORK)/outline.json
+	mkdir -p $(TOP_ABSTRACT_WORK)
+	cp $(BANK_RESULTS)/$(TOP_ABSTRACT_STAGE).odb $@
+	cp $(BANK_WORK)/outline.json $(TOP_ABSTRACT_WORK)/outline.json
+
+$(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT_DB) $(PBUF_FLOW)/scripts/top_abstract.tcl \
+                          $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
+	rm -f $(TOP_ABSTRACT_VIEWS)
+	$(TOP_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(TOP_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	for view in $(TOP_ABSTRACT_VIEWS); do test -s $$view || exit 1; done
+
+# ====================================================================
+# pbuf_top
+# ====================================================================
+
+TOP_RUN     ?= pbuf_top
+TOP_WORK    := $(PBUF_ROOT)/build/flow/$(TOP_RUN)
+TOP_CONFIG  := $(PBUF_FLOW)/pbuf_top/config.mk
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/pbuf_top/base
+TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
+               PBUF_ABSTRACT_DIR=$(TOP_ABSTRACT_WORK) \
+               DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_ARGS)
+
+TOP_SYNTH     := $(TOP_RESULTS)/1_synth.odb
+TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.odb
+TOP_GP        := $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_PLACED    := $(TOP_RESULTS)/3_place.odb
+
+top-sdc:       $(TOP_WORK)/pbuf_top_flow.sdc
+top-synth:     $(TOP_SYNTH)
+top-floorplan: $(TOP_FLOORPLAN)
+top-gp:        $(TOP_GP)
+top-place:     $(TOP_PLACED)
+
+$(TOP_WORK)/pbuf_top_flow.sdc: $(PBUF_FLOW)/sdc/pbuf_top_flow.sdc $(PBUF_FLOW)/sdc/pbuf_top_interfaces.sdc
+	mkdir -p $(TOP_WORK)
+	cat $^ > $@
+
+$(TOP_SYNTH): $(TOP_WORK)/pbuf_top_flow.sdc $(TOP_ABSTRACT_VIEWS) $(TOP_CONFIG) \
+              $(wildcard $(PBUF_ROOT)/rtl/*.sv) $(PBUF_FLOW)/scripts/post_synth.tcl $(FLOW_CHECKS)
+	$(TOP_ORFS) synth
+
+# The die follows from the partition outline that the abstract was
+# written from.
+$(TOP_WORK)/outline.mk: $(TOP_ABSTRACT_VIEWS) $(PBUF_FLOW)/scripts/top_outline.py $(PBUF_FLOW)/scripts/outline.py
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/top_outline.py --bank $(TOP_ABSTRACT_WORK)/outline.json \
+	  --lef $(TOP_ABSTRACT_WORK)/pbuf_bank.lef --out $(TOP_WORK)
+
+$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_WORK)/outline.mk $(TOP_CONFIG) $(wildcard $(PBUF_FLOW)/pbuf_top/*.tcl) \
+                  $(PBUF_FLOW)/scripts/scan_swap.tcl $(FLOW_CHECKS)
+	$(TOP_ORFS) do-floorplan
+
+# Ports are fixed in the floorplan, so the two steps that would place
+# them are copies.
+$(TOP_GP): $(TOP_FLOORPLAN) $(PBUF_FLOW)/scripts/top_post_global_place.tcl $(PBUF_FLOW)/scripts/top_scan_stitch.tcl
+	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_2_place_iop.odb
+	$(TOP_ORFS) do-3_3_place_gp
+
+$(TOP_PLACED): $(TOP_GP)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-report: $(TOP_PLACED)
+	rm -f $(TOP_REPORTS)/placed_timing.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+	test -s $(TOP_REPORTS)/placed_timing.rpt
+
+top-paths: $(TOP_PLACED)
+	rm -f $(TOP_REPORTS)/placed_unit_paths.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/top_report_paths.tcl RUN_LOG_NAME_STEM=3_report_paths
+	test -s $(TOP_REPORTS)/placed_unit_paths.rpt
+
+top-clean:
+	rm -rf $(TOP_WORK) $(TOP_ABSTRACT_WORK)
