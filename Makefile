@@ -57,10 +57,11 @@ mutants:
 # ====================================================================
 
 # The partition is judged on its placed database, the top on its
-# synthesized netlist.
-early: $(BANK_PLACED) $(TOP_SYNTH)
+# synthesized netlist with the placed partition's views.
+early: $(BANK_PLACED) $(TOP_SYNTH) $(TOP_ABSTRACT_VIEWS)
 	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --early $(BANK_PLACED) --out build/signoff/pbuf_bank.early
-	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pbuf_top.early
+	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) -D bank_views=build/flow/pbuf_top_abstract \
+	  --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pbuf_top.early
 
 # ====================================================================
 # Layout pictures

@@ -26,11 +26,13 @@ TOP_ABSTRACT_WORK  := $(PBUF_ROOT)/build/flow/pbuf_top_abstract
 TOP_ABSTRACT_DB    := $(TOP_ABSTRACT_WORK)/pbuf_bank_$(TOP_ABSTRACT_STAGE).odb
 TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT_WORK)/pbuf_bank.lef \
                       $(TOP_ABSTRACT_WORK)/pbuf_bank_slow.lib \
-                      $(TOP_ABSTRACT_WORK)/pbuf_bank_fast.lib
+                      $(TOP_ABSTRACT_WORK)/pbuf_bank_fast.lib \
+                      $(TOP_ABSTRACT_WORK)/pbuf_bank_typical.lib
 TOP_ABSTRACT_RUN    = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
                       WORK_HOME=$(TOP_ABSTRACT_WORK) NUM_CORES=$(TOP_CORES) \
                       PBUF_ABSTRACT_DB=$(TOP_ABSTRACT_DB) PBUF_ABSTRACT_DIR=$(TOP_ABSTRACT_WORK) \
                       PBUF_ABSTRACT_STAGE=$(TOP_ABSTRACT_STAGE) \
+                      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
                       PBUF_ABSTRACT_SDC='$(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc' \
                       RUN_SCRIPT=$(PBUF_FLOW)/scripts/top_abstract.tcl run
 
@@ -48,6 +50,7 @@ $(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT_DB) $(PBUF_FLOW)/scripts/top_abstract.tc
 	rm -f $(TOP_ABSTRACT_VIEWS)
 	$(TOP_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(TOP_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(TOP_ABSTRACT_RUN) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
 	for view in $(TOP_ABSTRACT_VIEWS); do test -s $$view || exit 1; done
 
 # ====================================================================

@@ -7,6 +7,12 @@ include = "signoff/pbuf_top.limits.toml"
 design  = "signoff/designs/pbuf_top.json"
 patience = 4.0
 
+# The partition's views: the routed abstract for sign-off, or the placed
+# abstract of the top flow (-D bank_views=build/flow/pbuf_top_abstract)
+# for an early run.
+[vars]
+bank_views = "build/flow/pbuf_bank/abstract"
+
 [files]
 synth = "build/flow/pbuf_top/results/asap7/pbuf_top/base/1_2_yosys.v"
 odb   = "build/flow/pbuf_top/results/asap7/pbuf_top/base/6_final.odb"
@@ -32,9 +38,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "pbuf_bank"
-lef  = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/pbuf_bank.lef"
+lef  = "$bank_views/pbuf_bank.lef"
 gds  = "build/flow/pbuf_bank/results/asap7/pbuf_bank/base/6_final.gds"
-lib  = { slow = "build/flow/pbuf_bank/abstract/pbuf_bank_slow.lib", fast = "build/flow/pbuf_bank/abstract/pbuf_bank_fast.lib", typical = "build/flow/pbuf_bank/abstract/pbuf_bank_typical.lib" }
+lib  = { slow = "$bank_views/pbuf_bank_slow.lib", fast = "$bank_views/pbuf_bank_fast.lib", typical = "$bank_views/pbuf_bank_typical.lib" }
 
 # ---- Modes -----------------------------------------------------------
 
