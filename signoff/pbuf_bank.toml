@@ -72,3 +72,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into chains after synthesis; in functional mode scan_en and test_mode are 0"
+
+# ---- Partition bench -------------------------------------------------
+# Drives the partition ports directly, as the top's writer, scheduler and
+# MBIST controller do.
+
+[[extra_bench]]
+top      = "pbuf_bank_tb"
+files    = ["tb/pbuf_tb_pkg.sv", "tb/pbuf_bank_tb.sv"]
+plusargs = ["+test=traffic", "+test=hold", "+test=mbist", "+test=reset"]

@@ -33,6 +33,7 @@ module pbuf_tb;
   localparam int  MARCH_MINIMUM  = 2560;
   localparam int  PAGES          = 512;
   localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real PCLK_DRIFT_NS  = 10.07;
   localparam real PCLK_OFFSET_NS = 3.3;
   localparam string RUN_NAMES [12] = '{"workload", "latency", "reclaim", "mbist", "mbist_traffic", "core_reset",
                                        "apb_reset", "errors", "short", "five", "near_empty", "murphi"};
@@ -43,7 +44,8 @@ module pbuf_tb;
   logic pclk    = 0;
   logic rst_n   = 0;
   logic presetn = 0;
-  real  clk_period_ns = 1.0;
+  real  clk_period_ns  = 1.0;
+  real  pclk_period_ns = PCLK_PERIOD_NS;
   event accept_tick;
   event control_tick;
 
@@ -157,7 +159,7 @@ module pbuf_tb;
   int mbist_start_edge;
   int watchdog_cycles = 20000;
   bit window_open     = 0;
-  bit reported [8];
+  bit reported [9];
 
   // ---- Traffic profile -----------------------------------------------
   bit       traffic_on     = 0;
@@ -210,9 +212,9 @@ module pbuf_tb;
     #(PCLK_OFFSET_NS);
     forever begin
       pclk = 1;
-      #(PCLK_PERIOD_NS / 2.0);
+      #(pclk_period_ns / 2.0);
       pclk = 0;
-      #(PCLK_PERIOD_NS / 2.0);
+      #(pclk_period_ns / 2.0);
     end
   end
 
@@ -495,7 +497,7 @@ module pbuf_tb;
     pbuf_tb_egress::start();
     pbuf_tb_ingress::start();
     discarded_sent = 0;
-    for (int check = 0; check < 8; check++)
+    for (int check = 0; check < 9; check++)
       reported[check] = 0;
     rst_n           = 0;
     presetn         = 0;
@@ -551,6 +553,27 @@ module pbuf_tb;
     if (status[31:3] != 0)
       fail($sformatf("MBIST_STAT unused bits set: 0x%08h", status));
     note($sformatf("MBIST done after %0d cycles", taken));
+  endtask
+
+  // A refused start reads busy alone while it is on its way to clk, and
+  // then the status from before it.
+  task automatic mbist_expect_refused(logic [31:0] previous);
+    logic [31:0] status;
+    int          start;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    start = u_apb.done_edge;
+    forever begin
+      reg_read(REG_MBIST_STAT, status);
+      if (status === previous)
+        break;
+      if (status !== 32'h1 || u_apb.done_edge - start > 1000) begin
+        fail($sformatf("MBIST_STAT reads 0x%08h %0d cycles after a refused start, expected 0x%08h",
+                       status, u_apb.done_edge - start, previous));
+        break;
+      end
+    end
+    repeat (3)
+      reg_expect(REG_MBIST_STAT, previous, "MBIST_STAT after a refused start");
   endtask
 
   task automatic check_mbist_passed();
@@ -614,6 +637,7 @@ module pbuf_tb;
   // ---- latency -------------------------------------------------------
   task automatic run_latency();
     int packets [32];
+    int stalls;
     watchdog_cycles = 8000;
     start_slice();
 
@@ -666,6 +690,50 @@ module pbuf_tb;
       pbuf_tb_egress::filler_on[group] = 0;
     wait_outstanding_clear(500);
 
+    // Row 1 of every bank read in every cycle while group 0 waits, so that
+    // writes to row 1 fill the holding buffers. Once the reads stop, the
+    // held writes and the rest of the packets must go through with no read.
+    pbuf_tb_egress::filler_count = 0;
+    for (int index = 0; index < 32; index++)
+      for (int page = 0; page < 4; page++)
+        if ((pbuf_tb_scoreboard::packet_page(packets[index], page) & 4) != 0)
+          pbuf_tb_egress::filler_add(pbuf_tb_scoreboard::packet_page(packets[index], page));
+    pbuf_tb_egress::filler_period = 1;
+    pbuf_tb_egress::filler_active = 1;
+    pbuf_tb_egress::job_pause[0]  = 1;
+    for (int group = 0; group < 4; group++)
+      pbuf_tb_egress::filler_on[group] = 1;
+    for (int index = 0; index < 6; index++)
+      void'(make_packet(16, 1, 4'b0001));
+    cycles(200);
+    for (int group = 0; group < 4; group++)
+      pbuf_tb_egress::filler_on[group] = 0;
+    wait_outstanding_clear(100);
+    wait_ingress_done(300);
+
+    // Every group reads bank 2 in every cycle, so that its queues fill and
+    // req_ready falls
+    pbuf_tb_egress::filler_count = 0;
+    for (int index = 0; index < 32; index++)
+      for (int page = 0; page < 4; page++)
+        pbuf_tb_egress::filler_add(pbuf_tb_scoreboard::packet_page(packets[index], page));
+    pbuf_tb_egress::filler_bank = 2;
+    stalls = 0;
+    for (int group = 0; group < 4; group++) begin
+      stalls -= pbuf_tb_egress::request_stalls[group];
+      pbuf_tb_egress::filler_on[group] = 1;
+    end
+    cycles(300);
+    for (int group = 0; group < 4; group++) begin
+      stalls += pbuf_tb_egress::request_stalls[group];
+      pbuf_tb_egress::filler_on[group] = 0;
+    end
+    pbuf_tb_egress::filler_bank = -1;
+    wait_outstanding_clear(1000);
+    if (stalls == 0)
+      fail("req_ready never fell while four groups read one bank");
+    pbuf_tb_egress::job_pause[0] = 0;
+
     pbuf_tb_egress::job_pause[3] = 0;
     settle(3000);
     check_counters("after the latency run");
@@ -683,7 +751,7 @@ module pbuf_tb;
     int          first_zero_edge;
     int          start;
     int          rate;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 16000;
     start_slice();
 
     pbuf_tb_egress::hold_all = 1;
@@ -729,6 +797,69 @@ module pbuf_tb;
     $display("FIGURE reclaim_pages_per_kcycle %0d", rate);
     settle(2000);
     check_counters("after the reclaim burst");
+    lane_sweep();
+  endtask
+
+  // Batches of every size from 1 to 32 spans in which only the last span
+  // has its page in page-table macro m. Lane m then starts every batch idle
+  // and has one span to walk, at each position of the table in turn. Pages
+  // carry 31 copies, so that one page can take a record in many batches.
+  task automatic lane_sweep();
+    localparam int PACKETS = 96;
+    localparam int SPACING = 120;
+    int packets [PACKETS];
+    int pool    [2][PACKETS];
+    int left    [2][PACKETS];
+    int size    [2];
+    int page;
+    int macro;
+    int odd;
+    int due;
+
+    reg_write(REG_CONFIG, 32'd40);
+    pbuf_tb_egress::hold_all = 1;
+    for (int index = 0; index < PACKETS; index++)
+      packets[index] = make_packet(1, 31, 4'hF);
+    wait_reads_done(4000);
+    pbuf_tb_egress::hold_all = 0;
+    pbuf_tb_egress::park_clear();
+
+    // Pages by page-table macro
+    size = '{0, 0};
+    for (int index = 0; index < PACKETS; index++) begin
+      page  = pbuf_tb_scoreboard::packet_head(packets[index]);
+      macro = (page >> 2) & 1;
+      pool[macro][size[macro]] = page;
+      left[macro][size[macro]] = 31;
+      size[macro]++;
+    end
+    if (size[0] < 33 || size[1] < 33)
+      give_up($sformatf("lane sweep needs 33 pages in each page-table macro, found %0d and %0d", size[0], size[1]));
+
+    // The lone span arrives after the others, so it takes the last position
+    due = clk_edges + 20;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int spans = 1; spans <= 32; spans++) begin
+        for (int index = 0; index < spans - 1; index++) begin
+          pbuf_tb_egress::span_push(index % 4, pool[1 - lane][index], 1, due);
+          left[1 - lane][index]--;
+        end
+        odd = spans < 32 ? 31 : 32;
+        pbuf_tb_egress::span_push((spans - 1) % 4, pool[lane][odd], 1, due + 24);
+        left[lane][odd]--;
+        due += SPACING;
+      end
+    end
+    while (clk_edges < due)
+      cycles(SPACING);
+
+    // Records still owed free every page
+    for (int lane = 0; lane < 2; lane++)
+      for (int index = 0; index < size[lane]; index++)
+        for (int record = 0; record < left[lane][index]; record++)
+          pbuf_tb_egress::span_push(index % 4, pool[lane][index], 1, clk_edges);
+    settle(4000);
+    check_counters("after the lane sweep");
   endtask
 
   // ---- mbist ---------------------------------------------------------
@@ -919,7 +1050,10 @@ module pbuf_tb;
     int          released;
     int          idle_reads;
     int          taken;
-    watchdog_cycles = 9000;
+    // pclk runs a little slower than 10 ns here, so that its edges slide
+    // across clk as an asynchronous clock's would.
+    watchdog_cycles = 13000;
+    pclk_period_ns  = PCLK_DRIFT_NS;
     start_slice();
     reg_write(REG_CONFIG, 32'd16);
     reg_expect(REG_CONFIG, 32'd16, "CONFIG");
@@ -970,6 +1104,22 @@ module pbuf_tb;
     cycles(100);
     check_mbist_passed();
     check_counters("after MBIST across presetn");
+
+    // Starts written after done are refused
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      cycles(random_range(10, 150));
+      mbist_expect_refused(32'h2);
+    end
+
+    // Done survives a core reset, and the next start clears it
+    core_reset_begin(20);
+    core_reset_end();
+    wait_in_ready(2000);
+    reg_expect(REG_MBIST_STAT, 32'h2, "MBIST_STAT after a core reset that followed done");
+    mbist_start();
+    mbist_wait_done(MBIST_LIMIT, taken);
+    cycles(100);
+    check_mbist_passed();
 
     // presetn after done clears it
     apb_reset_pulse(60);
@@ -1208,6 +1358,13 @@ module pbuf_tb;
     if (pbuf_tb_scoreboard::record_total != PAGES || pbuf_tb_scoreboard::live_pages != PAGES)
       fail($sformatf("%0d records and %0d live pages with the buffer full", pbuf_tb_scoreboard::record_total,
                      pbuf_tb_scoreboard::live_pages));
+
+    // Single-cell packets rotate through the queues, so the pages come in
+    // ID order
+    for (int index = 0; index < PAGES; index++)
+      if (pbuf_tb_scoreboard::record_page[index] != index)
+        fail_once(8, $sformatf("record %0d after the fill names page %0d, expected page %0d", index,
+                               pbuf_tb_scoreboard::record_page[index], index));
     wait_reads_done_parked(2000);
     check_counters("with every page allocated");
 

@@ -59,6 +59,7 @@ package pbuf_tb_egress;
   bit filler_on     [GROUPS];
   int filler_period;
   int filler_active;
+  int filler_bank;
   int filler_list   [PAGES];
   int filler_count;
 
@@ -70,6 +71,7 @@ package pbuf_tb_egress;
   int request_packet     [GROUPS];
   int request_index      [GROUPS];
   int request_job        [GROUPS];
+  int request_stalls     [GROUPS];
 
   // ---- Outstanding reads ---------------------------------------------
   bit out_valid   [GROUPS][TAGS];
@@ -113,6 +115,7 @@ package pbuf_tb_egress;
       span_presenting[group]    = 0;
       span_delay[group]         = 0;
       span_stalls[group]        = 0;
+      request_stalls[group]     = 0;
       direct_first[group]       = 0;
       direct_last[group]        = 0;
       filler_on[group]          = 0;
@@ -142,6 +145,7 @@ package pbuf_tb_egress;
     filler_count       = 0;
     filler_period      = 1;
     filler_active      = 1;
+    filler_bank        = -1;
     job_reads_returned = 0;
   endfunction
 
@@ -255,6 +259,10 @@ package pbuf_tb_egress;
     return released;
   endfunction
 
+  function automatic void park_clear();
+    park_count = 0;
+  endfunction
+
   function automatic bit discard_parked(int packet, int group);
     for (int index = 0; index < park_count; index++) begin
       if (park_packet[index] == packet && park_group[index] == group) begin
@@ -313,9 +321,9 @@ package pbuf_tb_egress;
       end
     end
 
-    // Filler reads, one bank per group per cycle
+    // Filler reads, one bank per group per cycle or all on one bank
     if (filler_on[group] && filler_count > 0 && ((cycle + 1) % filler_period) < filler_active) begin
-      bank = (group + cycle + 1) % 4;
+      bank = filler_bank >= 0 ? filler_bank : (group + cycle + 1) % 4;
       page = filler_list[random32() % filler_count];
       if (page_live[page] && page_cells[page] == 4) begin
         cell_number = (bank - page) & 3;
@@ -357,6 +365,8 @@ package pbuf_tb_egress;
     target = cycle + 1;
     for (int group = 0; group < GROUPS; group++) begin
       take[group] = request_presenting[group] && ready[group];
+      if (request_presenting[group] && !ready[group])
+        request_stalls[group]++;
       bank[group] = (request_page[group] + request_cell[group]) & 3;
     end
     for (int group = 0; group < GROUPS; group++) begin
