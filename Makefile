@@ -10,6 +10,7 @@ SIGNOFF_J ?= 4
 
 include flow/flow.mk
 include flow/top.mk
+include tb/tb.mk
 
 .PHONY: all help ci test model model-test bench coverage mutants early pictures
 
@@ -23,6 +24,7 @@ help:
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
 	@echo "make pictures     placed layout pictures of both levels"
+	@echo "make chain-report scan chains of the placed partition (tb/tb.mk has the scan and reset checks)"
 
 # ====================================================================
 # Models
@@ -81,4 +83,6 @@ pictures: $(BANK_PLACED) $(TOP_PLACED)
 
 test: ci
 
-ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests early
+# The scan and reset checks read the placed partition that bank-check makes.
+ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests early \
+    chain-report scan-sim xcheck scan-check-tests
