@@ -21,9 +21,11 @@ listed as P1 to P4 and L1 to L5. Any later change to the architecture gets
 the same review before it is built, and its findings are added here.
 
 Every row below names the test or run that covers it as it exists in the
-repository. Bench runs are runs of the top-level testbench, and the Murphi
-models are described in the Apricot-PBUF Specification, section 15. The
-severities are defined in the following table.
+repository. Bench runs are runs of the top-level testbench, and partition
+bench runs are runs of the partition's own testbench. The Murphi models are
+described in the Apricot-PBUF Specification, section 15, and the benches and
+the project's own checks in its section 16. The severities are defined in
+the following table.
 
 ======== ================================================================
 Severity Meaning
@@ -73,7 +75,10 @@ The findings of the plan review are listed in the following table.
 |     |          | pop returns page 0. A ``presetn`` pulse  | status reaches APB through           | ``apb_reset`` (``presetn`` in  |
 |     |          | in mid-march clears the bit and reopens  | synchronizers (S5).                  | mid-march), each with an       |
 |     |          | the ports over march data.               |                                      | access in the first cycle      |
-|     |          |                                          |                                      | after the reset                |
+|     |          |                                          |                                      | after the reset, and partition |
+|     |          |                                          |                                      | bench run ``mbist`` (core      |
+|     |          |                                          |                                      | reset after the march, traffic |
+|     |          |                                          |                                      | from its first cycle)          |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | R5  | serious  | After a core reset alone, a span record  | A 512-bit allocated map drops and    | Bench runs ``core_reset``      |
 |     |          | for a packet stored before it arrives in | counts a record for a free page. A   | (stale record) and ``errors``  |
@@ -97,17 +102,21 @@ The findings of the plan review are listed in the following table.
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | R8  | serious  | The partition outline of 93 x 112 um     | Halos are part of the floorplan and  | Floorplan check                |
 |     |          | leaves out the 2 um macro halos. With    | of the utilization, which gives a    | flow/check_floorplan.py        |
-|     |          | them, 2,500 um2 of cells fill about two  | partition near 93 x 120 um. The die  | (``make bank-check``), which   |
-|     |          | thirds of the usable area instead of     | stays near 196 x 392 um.             | measures utilization with the  |
-|     |          | 56%.                                     |                                      | halos. The flow run            |
-|     |          |                                          |                                      | ``bank_place_1`` gave 55.7%    |
-|     |          |                                          |                                      | placed.                        |
+|     |          | them, 2,500 um2 of cells fill about two  | partition near 93 x 120 um. The die  | (``make bank-check``) in CI,   |
+|     |          | thirds of the usable area instead of     | stays near 196 x 392 um.             | which measures utilization     |
+|     |          | 56%.                                     |                                      | with the halos. The flow run   |
+|     |          |                                          |                                      | ``bank_place_24`` gave 55.4%   |
+|     |          |                                          |                                      | at floorplan and 55.7% placed, |
+|     |          |                                          |                                      | in 94.014 x 120.420 um.        |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | R9  | minor    | At about 3.3 W/mm2 over the partitions   | The 3% limit is shared as 0.5% in    | Static IR check of ``signoff`` |
 |     |          | with bumps 50 um apart, the upper grid   | the partition and 2.5% in the top,   | at both levels, with limits of |
-|     |          | drops 2.7 to 5.6% against a top share of | with bumps 40 um apart or less.      | 0.5% and 2.5%. Not yet run,    |
-|     |          | 2%, while the partition uses well under  |                                      | because no level has been      |
-|     |          | its 1%.                                  |                                      | routed.                        |
+|     |          | drops 2.7 to 5.6% against a top share of | with bumps 40 um apart or less.      | 0.5% and 2.5%, not yet run.    |
+|     |          | 2%, while the partition uses well under  |                                      | The partition's flow estimate  |
+|     |          | its 1%.                                  |                                      | (flow run ``bank_pdn_ir``)     |
+|     |          |                                          |                                      | gave 0.31% on VDD and 0.36% on |
+|     |          |                                          |                                      | VSS. The top has no estimate   |
+|     |          |                                          |                                      | yet.                           |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | R10 | serious  | One group pauses and resumes, and        | The free list keeps four queues by   | Bench run ``short``            |
 |     |          | reclaim then returns pages 3, 7, 11 and  | P[1:0], and the writer takes each    | (single-cell packets with one  |
@@ -246,7 +255,11 @@ following table. Each is a case that the model reached without the rule.
 |     |          | record is sent while its last cell is    | the page's last bank write and its   | model/page_lifecycle.m, bench  |
 |     |          | still on its way to the bank, and a read | entry write.                         | run ``latency`` (fresh pages   |
 |     |          | reaches the bank first.                  |                                      | read from the cycle after      |
-|     |          |                                          |                                      | their record)                  |
+|     |          |                                          |                                      | their record), partition bench |
+|     |          |                                          |                                      | runs ``traffic``, ``hold`` and |
+|     |          |                                          |                                      | ``reset`` (a write in the      |
+|     |          |                                          |                                      | grant cycle of a read of its   |
+|     |          |                                          |                                      | page is returned)              |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | L5  | minor    | In the page lifecycle model, a span      | A group sends a span record only     | Egress model of the testbench, |
 |     |          | record is sent before the copy's last    | after the copy's last ``rd_valid``.  | in every bench run             |
@@ -257,4 +270,7 @@ following table. Each is a case that the model reached without the rule.
 
 L3 has no fix in the slice and rests on a rule of use for the egress groups,
 as R7 and R12 do. Every bench run named here passed in the sign-off bench
-check of the RTL. The IR check of R9 has not been run.
+check of the RTL, and every partition bench run passed in the partition's
+mutant check without a mutant. The sign-off IR check of R9 has not been
+run. The scan chain reports, the shift simulations and the four-state reset
+check cover targets of the slice and no finding of this review.

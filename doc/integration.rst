@@ -19,8 +19,9 @@ and its ports and registers in the Apricot-PBUF Interface Specification.
 
 Each figure here names its source, which is a bench run of the top-level
 testbench, a unit bench, a model or a flow run, or is marked as planned or
-derived. The partition has been placed and the top synthesized, and no level
-has been routed. No view listed here has been built from this revision.
+derived. Both levels have been placed, and neither has a clock tree or
+routing from a completed flow run. No view listed here has been built from
+this revision.
 
 2 Hand-off Views
 ================
@@ -82,32 +83,41 @@ delay is given by its Liberty model once it has been built.
 One partition abstract serves all four placements. The abstracts contain the
 items in the following table.
 
-=================== ============================== ====================================
+=================== ============================== ==========================================
 Item                Partition                      Top
-=================== ============================== ====================================
-Outline             about 93 x 120 um (derived)    about 196 x 392 um (derived)
-Signal pins         629 on the port edge           1,659 on four edges
-Supply pins         VDD and VSS on M6              VDD and VSS on M9 at the bump points
+=================== ============================== ==========================================
+Outline             94.014 x 120.420 um            197.694 x 395.820 um
+Signal pins         629 on the port edge, M3 and   1,659 on four edges, M4 and M6 on west and
+                    M5                             east, M3 and M5 on north and south
+Supply pins         VDD and VSS on the M6 straps   VDD and VSS on M9 over the die, not yet
+                                                   laid out as bumps
 Routing obstruction M1 to M6 over the outline      M1 to M7 over the outline
 Placements          R0 (north row), MX (south row) one per ingress pipe
-=================== ============================== ====================================
+=================== ============================== ==========================================
 
-All partition inputs are registered on entry and all outputs come from
-flops. The Liberty model of the partition therefore holds only register
-timing at its pins. The partition's supply pins on M6 are reached by vias
-through M7 from the top's M8 and M9 straps. The top crosses a partition only
-on M7.
+The outlines are those of the flow runs ``bank_place_24`` and
+``pbuf_top_floorplan_1``. All partition inputs are registered on entry and
+all outputs come from flops. The Liberty model of the partition therefore
+holds only register timing at its pins. The partition's supply pins on M6
+are reached by vias from the top's M7 straps, which the M8 and M9 straps
+feed. The top crosses a partition only on M7. The placed top used views of
+the partition at a queue depth of 16, and the views for sign-off must come
+from the routed partition.
 
 5 Scan
 ======
 
 The slice has 40 scan chains, eight in each partition and eight at the top,
-with ``scan_in[39:0]`` and ``scan_out[39:0]`` on the south edge. The bits of
-each chain are given in the Apricot-PBUF Specification, section 10. The chains
+with ``scan_in[39:0]`` and ``scan_out[39:0]`` on the south edge. The chains
 shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and each chain is
-within 10% of the mean length of its level. The chain report gives each
-chain's length and order once the flow has stitched them. Capture is not a
-separately signed-off mode.
+within 10% of the mean length of its level. The top's chains are the longer
+ones and set the length of a load (section 9). The bits, lengths and lockup
+latches of each chain are given in the Apricot-PBUF Specification, section
+10, and the tester rules for shift in the Apricot-PBUF Interface
+Specification, section 2.4. The chain report (``make chain-report`` and
+``make chain-report-top``) gives each chain's length, order and polarity
+from the stitched database. Capture is not a separately signed-off mode, and
+no test patterns have been generated.
 
 6 Memory BIST
 =============
@@ -124,8 +134,8 @@ Step Access                                              Result
 3    Read ``MBIST_FAIL0`` and ``MBIST_FAIL1``            One fail bit per macro
 4    Hold ``rst_n`` low for eight ``clk`` cycles or more Done and the fail bits are kept, and the collars return
                                                          to their functional inputs
-5    Wait for ``in_ready``                               Traffic can start again, about 135 cycles after the
-                                                         reset
+5    Wait for ``in_ready``                               Traffic can start again once ``in_ready`` rises
+                                                         (Apricot-PBUF Interface Specification, section 7)
 ==== =================================================== =======================================================
 
 A start written after done without a core reset in between is ignored, and
@@ -158,7 +168,8 @@ South ``scan_*``, ``test_mode`` 2 ns of the 10 ns cycle in ``shift``
 
 The slice is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
 on each output. All outputs in ``clk``, the ready outputs included, come
-from flops.
+from flops. The constraints of each mode and their timing exceptions are
+given in the Apricot-PBUF Specification, section 13.3.
 
 8 Power
 =======
@@ -169,7 +180,10 @@ in the partitions and 2.5% in the top, and the chip's drop up to the bump
 points comes on top of it. At about 3 W/mm2 over the partitions, a partition
 draws about 33 mW, of which 24 mW is the macro estimate. The top draws about
 17 mW, which is 10 mW of macros and about 7 mW of logic at the partition's
-power per cell. A slice draws about 150 mW (derived).
+power per cell. A slice draws about 150 mW (derived). The flow's static drop
+estimate of the partition, at an assumed activity, puts it at about twice
+the planned power (Apricot-PBUF Specification, section 12.3), so the slice
+figure is not yet confirmed.
 
 9 Figures
 =========
@@ -177,15 +191,17 @@ power per cell. A slice draws about 150 mW (derived).
 The figures in the following table are those that matter to the chip team,
 with their source.
 
-================================== ====================================== ==================================
+================================== ====================================== ============================================
 Figure                             Value                                  Source
-================================== ====================================== ==================================
-Cells, partition                   12,400 without taps, 21,000 planned    flow run ``bank_place_1``
-Cells, top                         42,873, 17,000 planned                 flow run ``pbuf_top_synth_1``
-Standard-cell area, partition      1,969 um2 without taps                 flow run ``bank_place_1``
-Partition outline                  94.0 x 112.9 um                        flow run ``bank_place_1``
-Die outline                        about 196 x 392 um                     derived
-Partition utilization, placed      55.7% with halos, 56% planned          flow run ``bank_place_1``
+================================== ====================================== ============================================
+Cells, partition                   15,115 placed without taps, 21,000     flow run ``bank_place_24``
+                                   planned
+Cells, top                         43,509 synthesized, 17,000 planned     flow run ``pbuf_top_place_1``
+Cells, slice                       104,001 synthesized, 101,000 planned   Apricot-PBUF Specification, section 13.4
+Standard-cell area, partition      2,354.3 um2 without taps               flow run ``bank_place_24``
+Partition outline                  94.014 x 120.420 um                    flow run ``bank_place_24``
+Die outline                        197.694 x 395.820 um                   flow run ``pbuf_top_floorplan_1``
+Partition utilization, placed      55.7% with halos, 56% planned          flow run ``bank_place_24``
 Power density over the partitions  about 3 W/mm2                          planned
 Slice power                        about 150 mW                           derived
 Bump pitch                         40 um or less                          derived
@@ -194,5 +210,7 @@ Reclaim rate, ingress idle         1,693 pages per 1,000 cycles           bench 
 Read latency                       six cycles                             bench run ``latency``
 MBIST run on an idle slice         2,640 ``clk`` cycles                   bench run ``mbist``
 Sustained rates by packet length   Apricot-PBUF Specification, section 6  budget model and bench runs
-Scan chain length, partition       347 to 348 flops in each of 8 chains   flow run ``bank_place_1``
-================================== ====================================== ==================================
+Scan chain length, partition       409 to 410 flops in each of 8 chains   flow run ``bank_place_24``
+Scan chain length, top             875 to 876 flops in each of 8 chains   flow run ``pbuf_top_place_1``
+Shift cycles for one load          876, or 8.8 us at 100 MHz              Apricot-PBUF Specification, section 10.1
+================================== ====================================== ============================================

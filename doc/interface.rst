@@ -125,7 +125,19 @@ Port          Direction Width Description
 ``scan_out``  out       40    Scan chain outputs, same order as ``scan_in``
 ============= ========= ===== ============================================================
 
-``scan_en`` and ``test_mode`` must be 0 outside scan test.
+``scan_en`` and ``test_mode`` must be 0 outside scan test. In scan test the
+tester must keep the following rules.
+
+* ``rst_n`` and ``presetn`` are held high throughout shift.
+* A change of ``scan_en`` between shift and capture is made at least ten
+  1 ns ``clk`` cycles, one shift cycle, before the first edge that must see
+  it.
+* A chain of odd length returns the complement of the stream shifted in,
+  as the chain report gives for each chain.
+
+In the RTL ``scan_out`` is tied low. After stitching each ``scan_out`` follows
+the last flop of its chain, which is a functional flop, so it changes with
+that flop in ``func`` and ``mbist`` as well.
 
 3 Handshakes
 ============
@@ -301,23 +313,27 @@ ports.
 * ``rst_n`` must be held low for at least eight ``clk`` cycles, and
   ``presetn`` for at least four ``pclk`` cycles, with the clock running.
 * ``in_ready``, ``req_ready`` and ``span_ready`` are 0 from the third rising
-  edge of ``clk`` at which ``rst_n`` is low. Transfers accepted at these three
-  edges may be lost with the rest of the ``clk`` state.
+  edge of ``clk`` at which ``rst_n`` is low, as the four-state reset check
+  measured. Transfers accepted at these three edges may be lost with the
+  rest of the ``clk`` state.
 * ``qm_valid`` and ``rd_valid`` are 0 during the core reset, and reads
   outstanding at the reset never return.
 * ``req_ready`` and ``span_ready`` are 1 from the third rising edge of
   ``clk`` at which ``rst_n`` is 1, so the first transfer on these ports can
   take place at the fourth. A transfer in the first cycle in which a ready
   output is 1 is accepted and served normally.
-* ``in_ready`` rises once the free-list fill has ended, about 135 cycles
-  after the release.
+* ``in_ready`` rises once the free-list fill has ended, 138 cycles after
+  the release in the four-state reset check (Apricot-PBUF Specification,
+  section 16.2).
 * A span record of a packet stored before a core reset is dropped and
   counted only if it reaches the slice before the free-list fill ends. A
   record sent later is not detected and can credit a page of a new packet,
   which the egress rule of section 5.4 avoids. The system applies the core
   reset to the egress groups and the slice together.
-* ``pready`` is 0 while ``presetn`` or its synchronized copy is low, and until
-  the first status snapshot has arrived (section 3).
+* ``pready`` is 0 from the second rising edge of ``pclk`` at which
+  ``presetn`` is low, which the four-state reset check measured. It stays 0
+  while ``presetn`` or its synchronized copy is low, and until the first
+  status snapshot has arrived (section 3).
 * ``presetn`` does not affect traffic, except that ``BATCH_WINDOW`` returns
   to 64.
 
@@ -605,7 +621,8 @@ core reset, registered once in the top and once more inside the partition, so
 the partition leaves reset two cycles after the top. The top ignores
 ``rd_valid`` for three cycles after a core reset. In the RTL ``scan_out`` is
 tied low and ``scan_in`` and ``test_mode`` are unused, because the chains are
-stitched in the flow.
+stitched in the flow. After stitching ``scan_out`` behaves as at the slice
+ports (section 2.4).
 
 A read reaches the partition input register at edge 2 of the read pipeline,
 is taken from its queue or bypassed at edge 3, and is in the read data
@@ -614,3 +631,45 @@ of the same cycle and name the queue that the partition reads. A request
 that reaches an empty queue in the cycle of its own grant bypasses the
 queue. The top counts the requests of each queue, those on their way
 included, and sends no request to a queue that holds ``REQ_QUEUE_DEPTH``.
+
+In the rules of the following table, cycle c is the cycle in which the top
+drives an input, which the partition samples at the edge that ends the
+cycle. The partition bench checks every rule in every cycle (Apricot-PBUF
+Specification, section 16.1).
+
++-------------------+-------------------------------------------------------------------+
+| Item              | Rule                                                              |
++===================+===================================================================+
+| Read latency      | When ``gnt_valid`` is driven in cycle c, the read that it grants  |
+|                   | is seen on ``rd_valid``, ``rd_group``, ``rd_tag`` and ``rd_data`` |
+|                   | in cycle c + 3.                                                   |
++-------------------+-------------------------------------------------------------------+
+| Write in the      | A write driven in the same cycle as the grant of a read of its    |
+| grant cycle       | page is returned by that read.                                    |
++-------------------+-------------------------------------------------------------------+
+| Repeated writes   | When a page is written again while its earlier write is still     |
+|                   | held, a read returns the newest data, and the macro ends with the |
+|                   | newest data, because entries drain oldest first.                  |
++-------------------+-------------------------------------------------------------------+
+| Drain             | When neither a write nor a grant has been driven for 12 cycles,   |
+|                   | every held write has drained and returned its ``wr_credit``       |
+|                   | pulse.                                                            |
++-------------------+-------------------------------------------------------------------+
+| Credits           | A ``wr_credit`` pulse seen in cycle c returns its credit for a    |
+|                   | write driven in cycle c + 1 or later, because the top registers   |
+|                   | the pulse before it uses the credit again. No pulse comes while   |
+|                   | no write is held.                                                 |
++-------------------+-------------------------------------------------------------------+
+| MBIST             | ``mbist_done`` is 1 from 2,566 cycles after the cycle in which    |
+|                   | ``mbist_run`` is first driven high, which is the input register,  |
+|                   | the 2,564-cycle march and the output register, and stays 1 until  |
+|                   | a core reset. ``mbist_fail`` is 0 with fault-free macros.         |
++-------------------+-------------------------------------------------------------------+
+| Core reset        | Outputs registered before a core reset can still show for two     |
+|                   | cycles after the partition's ``rst_n`` falls. After that no       |
+|                   | ``wr_credit`` pulse comes during the reset, and ``mbist_done`` is |
+|                   | 0 until a run after the reset has finished.                       |
++-------------------+-------------------------------------------------------------------+
+| Not specified     | ``rd_group``, ``rd_tag`` and ``rd_data`` while ``rd_valid`` is 0, |
+|                   | and ``mbist_fail`` before ``mbist_done`` rises.                   |
++-------------------+-------------------------------------------------------------------+

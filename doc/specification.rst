@@ -32,16 +32,20 @@ Read rate      up to three cells per cycle                  target, section 14
 Reclaim        one page per cycle with ingress idle         target, section 14
 Read latency   six cycles without contention                RTL, section 8
 Macros         39, of which 32 are in the partitions        RTL
-Cells          about 101,000                                planned, section 13.3
-Die            about 196 x 392 um                           derived, section 11
+Cells          104,001 at synthesis, about 101,000 planned  flow runs, section 13.4
+Partition      94.014 x 120.420 um                          flow run, section 11.2
+Die            197.694 x 395.820 um                         flow run, section 11.1
 ============== ============================================ ====================
 
 Figures in this document carry their source. A bench run is a run of the
 top-level testbench, ``tb/pbuf_tb.sv`` with ``+test=NAME``, as the sign-off
-bench check runs it with seed 1. A unit bench is a testbench under
-``tb/unit``. A model is a file under ``model``, and a flow run is a record
-under ``runs``. Figures that no run has measured are marked as planned or
-derived.
+bench check runs it with seed 1. A partition bench run is a run of
+``tb/pbuf_bank_tb.sv`` in the same way, which the partition's sign-off
+configuration adds to its coverage and mutant checks. A unit bench is a testbench under
+``tb/unit``. A model is a file under ``model``, a flow run is a record
+under ``runs``, and a check is a make target of the project (section 16).
+Figures that no run has measured are marked as planned, derived or not yet
+measured.
 
 The units and the level that holds each of them are listed in the following
 table.
@@ -168,11 +172,12 @@ in the flow.
 ``REQ_QUEUE_DEPTH`` is the sizing parameter of the partition, a package
 constant in ``pbuf_pkg`` because the top's scheduler counts the same queues
 and a hardened partition takes no parameter override. The partition is built
-at 16. The following table gives the saturated read rate at each depth of the
-accepted range, from the read-path unit bench ``tb/unit/pbuf_read_tb.sv``
-with four groups reading uniformly over the banks, and the partition size
-from the flow run ``bank_queue_depth``, whose cell counts include the eight
-macros.
+at 24, the depth of the accepted range whose size comes nearest to the
+planned 21,000 cells. The following table gives the saturated read rate at
+each depth of the range, from the read-path unit bench
+``tb/unit/pbuf_read_tb.sv`` with four groups reading uniformly over the
+banks, and the partition size from the flow run ``bank_queue_depth``, whose
+cell counts include the eight macros.
 
 ===== ====================== ====== ===============
 Depth Reads per 1,000 cycles Cells  Cell area (um2)
@@ -782,36 +787,78 @@ allocated and a cell waiting for a page.
 10 Scan
 =======
 
-Flops are swapped to ``SDFH`` cells and stitched by location in the flow.
-Each partition has eight chains and the top eight, which reach the 40 chain
-pairs on the south edge. The chains and their pins are listed in the
-following table.
+10.1 Chains
+-----------
 
-=========== ====== ================== ===================
-Level       Chains Scan inputs        Scan outputs
-=========== ====== ================== ===================
-``u_bank0`` 8      ``scan_in[7:0]``   ``scan_out[7:0]``
-``u_bank1`` 8      ``scan_in[15:8]``  ``scan_out[15:8]``
-``u_bank2`` 8      ``scan_in[23:16]`` ``scan_out[23:16]``
-``u_bank3`` 8      ``scan_in[31:24]`` ``scan_out[31:24]``
-top         8      ``scan_in[39:32]`` ``scan_out[39:32]``
-=========== ====== ================== ===================
+Flops are swapped to scan flops and stitched into chains in the flow, after
+synthesis. Each partition has eight chains and the top eight, which reach
+the 40 chain pairs on the south edge. The chains are listed in the
+following table, with their lengths in the placed databases of the flow
+runs ``bank_place_24`` (3,275 flops) and ``pbuf_top_place_1`` (7,001 flops).
+
+=========== ====== ================== =================== ============== ==============
+Level       Chains Scan inputs        Scan outputs        Length (flops) From the mean
+=========== ====== ================== =================== ============== ==============
+``u_bank0`` 8      ``scan_in[7:0]``   ``scan_out[7:0]``   409 to 410     within 0.2%
+``u_bank1`` 8      ``scan_in[15:8]``  ``scan_out[15:8]``  409 to 410     within 0.2%
+``u_bank2`` 8      ``scan_in[23:16]`` ``scan_out[23:16]`` 409 to 410     within 0.2%
+``u_bank3`` 8      ``scan_in[31:24]`` ``scan_out[31:24]`` 409 to 410     within 0.2%
+top         8      ``scan_in[39:32]`` ``scan_out[39:32]`` 875 to 876     within 0.1%
+=========== ====== ================== =================== ============== ==============
+
+The balance of 10% applies within each level. The top's chains are about
+twice as long as the partition's, so one load of the slice takes 876 shift
+cycles, or 8.8 us at 100 MHz.
+
+10.2 Insertion
+--------------
+
+The scan swap replaces each ``DFFHQNx<n>`` with the ``SDFHx<n>`` of the same
+drive and Vt. The flop keeps its instance name, and its SE pin is driven by
+``scan_en``. Stitching cuts the placed flops of a level into eight stripes of
+equal flop count by x, one per chain. Inside a stripe the chain takes the
+flops of one clock net after another.
+
+Every SDFH stage inverts, because its SI is fed from the QN of the stage
+before, so the polarity of a chain follows its length (Apricot-PBUF
+Interface Specification, section 2.4).
+
+The lockup latches are given in the following table.
+
+========= ===== ========= ================================================================
+Level     Count Cell      Place
+========= ===== ========= ================================================================
+Partition 28    ``DLLx1`` Where a chain passes from one branch of ``clk`` to another (the
+                          ungated tree, the read data clock and the four holding-buffer
+                          entry clocks), clocked from the launching branch and named
+                          ``scan_lockup_<chain>_<n>``
+Top       1     ``DLLx1`` Ahead of the 149 ``pclk`` flops, which close top chain 3
+                          (``scan_in[35]``). It is clocked by ``clk``, open while ``clk``
+                          is low, and named ``scan_lockup_3``.
+========= ===== ========= ================================================================
+
+The top has no lockup latch where a chain changes clock-gate branch within
+``clk``. Sign-off timing in ``shift`` must therefore cover the skew between
+the top's gated branches.
+
+10.3 Rules
+----------
 
 The chains follow these rules.
 
 * Each chain is within 10% of the mean chain length of its level.
 * A chain that passes from ``clk`` flops to ``pclk`` flops has a lockup latch
   at the crossing, because the two clock trees are not balanced in ``shift``.
-* No chain ends on the first stage of a synchronizer. The first stage must
-  drive only its second stage to keep its settling time, so the chain runs
-  from the first stage straight into the second.
+* A synchronizer's first stage shifts straight into its second stage and
+  never ends a chain. The first stage must drive only its second stage to
+  keep its settling time. The checks recognize first stages by their
+  register name, ``stage``, in ``pbuf_sync`` and ``pbuf_reset_sync``.
 * The chains shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
-  clock gates are open while ``scan_en`` is 1.
+  clock gates are open while ``scan_en`` is 1. The tester rules for shift are
+  given in the Apricot-PBUF Interface Specification, section 2.4.
 
 In the RTL ``scan_out`` is tied low and ``scan_en`` reaches only the
-clock-gate test enables, because the chains exist only after stitching. Chain
-lengths follow from the flop count after synthesis and are given in the chain
-report.
+clock-gate test enables, because the chains exist only after stitching.
 
 11 Floorplan
 ============
@@ -819,26 +866,39 @@ report.
 11.1 Outline
 ------------
 
-The die is twice as tall as it is wide. The four partitions form a 2 x 2 array, and a
-horizontal top region spans the full width between the two rows. The north
-row is placed unmirrored with its port edge facing south, and the south row
-is mirrored about the x axis so that its port edge faces north. A routing
-channel of at most 10 um separates the west and east partitions of each row.
-Partitions route M1 to M6 and the top routes up to M7, so the top crosses a
-partition only on M7. The partition placements are given in the following
-table.
+The die is twice as tall as it is wide. The four partitions form a 2 x 2
+array, and a horizontal top region spans the full width between the two
+rows. The north row is placed unmirrored with its port edge facing south,
+and the south row is mirrored about the x axis so that its port edge faces
+north. A routing channel of at most 10 um separates the west and east
+partitions of each row. Partitions route up to M6 and the top up to M7
+(from M2 in the flow), so the top crosses a partition only on M7.
 
-=========== =========== =========== ===============
-Instance    Origin (um) Orientation Port edge faces
-=========== =========== =========== ===============
-``u_bank0`` (0, 272)    R0          south
-``u_bank1`` (103, 272)  R0          south
-``u_bank2`` (0, 0)      MX          north
-``u_bank3`` (103, 0)    MX          north
-=========== =========== =========== ===============
+The flow derives the die from the partition outline. The east column is
+placed at the partition width plus 10 um, snapped down to the 0.432 um grid
+that holds the site and the M3 and M5 track pitches, so that the partition's
+M3 and M5 pins stay on the top's tracks. Two partitions and the channel set
+the width W, and the height is 2W rounded up to two rows. The north row sits
+against the die top, and the top region fills the space between the rows.
+The partition placements of the placed top (flow run ``pbuf_top_floorplan_1``)
+are given in the following table.
 
-The outline is fixed at RTL freeze from the measured cell area. All sizes in
-this section are derived from planned figures until then.
+=========== ================== =========== ===============
+Instance    Origin (um)        Orientation Port edge faces
+=========== ================== =========== ===============
+``u_bank0`` (0, 282.960)       R0          south
+``u_bank1`` (103.680, 282.960) R0          south
+``u_bank2`` (0, 0)             MX          north
+``u_bank3`` (103.680, 0)       MX          north
+=========== ================== =========== ===============
+
+Note that the placed top used a partition view of 94.014 x 112.860 um from
+the earlier placement at a queue depth of 16 (flow run
+``pbuf_top_abstract``). The die is derived again from the current partition
+on every build. At depth 24 the partition keeps its width and is
+120.420 um tall, so the die stays 197.694 x 395.820 um, the north row moves
+down to y = 275.400 um, and the top region is 154.980 um tall. These
+depth-24 figures of the top are derived and have not yet been placed.
 
 11.2 Partition
 --------------
@@ -853,7 +913,7 @@ read data register fill the strip between the block and the port edge.
 Macros keep a 2 um halo on each side that faces placeable area. Utilization
 is the standard-cell area, taps included and fill and decap excluded, over
 the core area less the macros and their halos. The partition starts at 56% at
-placement. The size is derived in the following table.
+placement. The planned size is derived in the following table.
 
 ================================== =============================================================
 Step                               Value
@@ -869,10 +929,84 @@ Partition height                   88 + 32.9 = 120.9 um, about 120 um
 Utilization at 93 x 120 um         2,500 / (1,408 + 93 x 32) = 57%
 ================================== =============================================================
 
-The flow derives the outline from the synthesized cell area instead of the
-planned one. The flow run ``bank_place_1`` placed the partition at a queue
-depth of 16 in 94.014 x 112.860 um, with 1,969 um2 of cells without taps and a
-utilization of 55.7% with the halos.
+The flow (``flow/scripts/outline.py``) derives the outline from the
+synthesized netlist instead, by the rules in the following table.
+
+========== ======================================================================
+Item       Rule
+========== ======================================================================
+Margin     0.54 um between die and core on every side
+Width      Two slice pairs of 16.72 + 12.008 + 16.72 um with 2.018 um between
+           them, rounded up to the 0.054 um site, plus the margins
+Height     Grown from the macro block in 0.54 um steps until the cell area fits
+           56% of the core less the macros and halos
+Cell area  Synthesized logic, plus 0.0729 um2 per flop for the scan swap, plus
+           about four taps a row
+========== ======================================================================
+
+At ``REQ_QUEUE_DEPTH`` 24 these rules give the figures in the following
+table, from the floorplan of the flow run ``bank_place_24``.
+
+================================ ==================================
+Step                             Value
+================================ ==================================
+Synthesized logic without macros 2,102.8 um2
+Scan swap                        3,275 flops x 0.0729 = 238.8 um2
+Taps                             1,768 (four on each of 442 rows),
+                                 51.6 um2
+Cell area                        2,393.1 um2
+Core less macros and halos       4,318.9 um2
+Utilization at floorplan         55.4%
+Outline                          94.014 x 120.420 um
+================================ ==================================
+
+The macro slots are given in the following table. Row 0 macros are
+mirrored about the y axis (MY), so their pins face east into the slice
+channel, and row 1 macros are unmirrored (R0) with their pins facing west.
+Slices 0 and 1 form the lower level and slices 2 and 3 the upper one, and
+slices 0 and 2 the west column. Origins lie on the 0.048 um M4 track grid.
+The two levels are 2.016 um apart, and the upper macros are flush with the
+top of the core.
+
+===== ===== ================ ===========
+Row   Slice Origin (um)      Orientation
+===== ===== ================ ===========
+0     0     (0.540, 33.840)  MY
+1     0     (29.268, 33.840) R0
+0     1     (48.006, 33.840) MY
+1     1     (76.734, 33.840) R0
+0     2     (0.540, 77.856)  MY
+1     2     (29.268, 77.856) R0
+0     3     (48.006, 77.856) MY
+1     3     (76.734, 77.856) R0
+===== ===== ================ ===========
+
+All 629 signal ports lie on the port edge, which is the south edge of the
+unmirrored partition. They alternate between M5 and M3, 0.146 um apart
+across the core width. From west to east the order is the data bits of
+slices 0 and 2, each ``wr_data`` bit next to its ``rd_data`` bit, then the
+control group with ``clk`` near the middle, then the data bits of slices 1
+and 3. ``scan_in[i]`` is placed at (i + 0.25)/8 of the sequence and
+``scan_out[i]`` at (i + 0.75)/8, so that each chain starts and ends in its
+own eighth of the edge. The VDD and VSS pins are the M6 straps.
+
+The placed partition at depth 24 has the figures in the following table,
+from the flow run ``bank_place_24``, with ideal clocks, estimated parasitics
+and the functional case analysis. They rest on the typical-only RAM model
+and are estimates.
+
+========================================= ================ =============================
+Figure                                    Planned          Placed (``bank_place_24``)
+========================================= ================ =============================
+Outline                                   93 x 120 um      94.014 x 120.420 um
+Utilization with halos                    56%              55.7%
+Cells without taps                        about 21,000     15,115, of which 3,275 scan
+                                                           flops and 5 clock gates
+Cell area without taps                    about 2,500 um2  2,354.3 um2
+Setup WNS and TNS, slow corner            no violation     +162.8 ps, 0
+Hold WNS, fast corner, before repair      not planned      -10.1 ps
+Vt mix (LVT, RVT, SLVT)                   SLVT at most 28% 31.6%, 60.7%, 7.7%
+========================================= ================ =============================
 
 The collar muxes and the holding-buffer select land on the 256-bit macro
 inputs in the channels, which are the densest part of the partition.
@@ -881,49 +1015,86 @@ inputs in the channels, which are the densest part of the partition.
 ---------------
 
 The die width follows from the partition width, and the 2:1 outline then
-sets the height. The top region is derived in the following table.
+sets the height. The top region is derived in the following table, as
+planned and as built in the flow run ``pbuf_top_floorplan_1``.
 
-====================== ================================================================
-Step                   Value
-====================== ================================================================
-Die width              93 + 10 + 93 = 196 um
-Die height             2 x 196 = 392 um
-Top region height      392 - 2 x 120 = 152 um
-Top region area        196 x 152 = 29,792 um2
-Top macro area         2 x 351 + 281 + 4 x 102 = 1,391 um2
-Top standard-cell area about 2,000 um2 (17,000 cells at the partition's 0.12 um2 per
-                       cell)
-Top region utilization under 10%
-====================== ================================================================
+====================== ============================== ==========================================
+Step                   Planned                        As built
+====================== ============================== ==========================================
+Die width              93 + 10 + 93 = 196 um          94.014 + 9.666 + 94.014 = 197.694 um
+Die height             2 x 196 = 392 um               2 x 197.694, rounded up to two rows,
+                                                      395.820 um
+Top region height      392 - 2 x 120 = 152 um         395.820 - 2 x 112.860 = 170.100 um
+Top region area        196 x 152 = 29,792 um2         197.694 x 170.100 = 33,628 um2, of which
+                                                      30,419 um2 is free of macros and halos
+Top macro area         1,391 um2                      1,391 um2
+Top standard-cell area about 2,000 um2 (17,000 cells) 6,368.4 um2 without taps, placed
+Top region utilization under 10%                      21.4% placed, taps included
+====================== ============================== ==========================================
 
-The top region is sparsely used. It carries the wide buses between the units
-and the partitions, spare cells and decap. The writer lies at the west end by
-the ingress pins and the crossbar output registers at the east end by the
+The top region carries the wide buses between the units and the
+partitions, spare cells and decap. The writer lies at the west end by the
+ingress pins and the crossbar output registers at the east end by the
 egress pins, with the scheduler, page table, free list and reclaim engine
 between them. The span logs sit near the east end.
+
+The top macros are placed as given in the following table. All are
+unmirrored (R0) with their pins facing west, toward the logic that drives
+them, and keep a 2 um halo. Each column is centred on the middle of the top
+region, which does not move at depth 24.
+
+============= ==================== ===========
+Macro         Origin (um)          Orientation
+============= ==================== ===========
+Free list     (59.292, 181.104)    R0
+Page table 0  (88.938, 199.920)    R0
+Page table 1  (88.938, 153.888)    R0
+Span log 0    (154.224, 220.752)   R0
+Span log 1    (154.224, 199.920)   R0
+Span log 2    (154.224, 179.088)   R0
+Span log 3    (154.224, 158.256)   R0
+============= ==================== ===========
+
+The placed top (flow run ``pbuf_top_place_1``) has the figures in the
+following table, with ideal clocks, estimated parasitics and the functional
+case analysis. They rest on the partition views of the depth-16 placement
+and the typical-only top RAMs, and are estimates.
+
+===================================== ====================
+Figure                                Placed
+===================================== ====================
+Setup WNS and TNS, slow corner        +44.7 ps, 0
+Setup WNS, fast corner                +227.5 ps
+Hold WNS, fast corner, before repair  -11.6 ps
+Cells without taps                    45,323
+Cell area without taps                6,368.4 um2
+Vt mix (LVT, RVT, SLVT)               29.1%, 62.2%, 8.7%
+===================================== ====================
 
 11.4 Pins
 ---------
 
-The pins of each edge and where they are placed are given in the following
-table.
+The pins of each edge are given in the following table, with the pitches
+of the flow run ``pbuf_top_floorplan_1``. Pins alternate between the two
+layers given, each on its own layer's track.
 
-========= ================================= ===== ================================================================
-Edge      Ports                             Pins  Placement
-========= ================================= ===== ================================================================
-West      ingress                           265   Within the top region's band, by the writer
-East      requests, read data, span records 1,208 Within the top region's band, by the crossbar output registers
-                                                  and span logs
-North     queue-manager records, APB        102   Reach the top region through the channel or on M7
-South     clock, reset, scan and test       84    Reach the top region through the channel or on M7
-Partition all partition ports               629   On the port edge, about 0.15 um apart
-========= ================================= ===== ================================================================
+========= ============================ ===== ====== =========== =======================================================
+Edge      Ports                        Pins  Layers Pitch (um)  Placement
+========= ============================ ===== ====== =========== =======================================================
+West      ingress                      265   M4, M6 0.637       Along the top region, with the control ports between
+                                                                the two halves of ``in_data``
+East      requests, read data, span    1,208 M4, M6 0.139       Along the top region, groups 0 to 3 from north to south,
+          records                                               each group's request, span and read data ports together
+North     queue-manager records, APB   102   M3, M5 0.076       In the north channel, the records on its west side
+South     clock, reset, scan and test  84    M3, M5 0.092       In the south channel, each partition's chains on the
+                                                                side of that partition and the top's chains around
+                                                                ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``
+Partition all partition ports          629   M3, M5 0.146       On the port edge (section 11.2)
+========= ============================ ===== ====== =========== =======================================================
 
 Over a partition the top has only M7, which runs north to south, so west and
-east pins must lie within the 152 um band of the top region. On the east edge
-the 1,208 pins use about a fifth of the M4 and M6 tracks in that band. On the
-93 um port edge of a partition, M5 alone offers three tracks for each of the
-629 pins.
+east pins must lie within the band of the top region. North and south pins
+follow their channel to the top region.
 
 12 Power
 ========
@@ -933,18 +1104,32 @@ the 1,208 pins use about a fifth of the M4 and M6 tracks in that band. On the
 
 The grid of each level is given in the following table.
 
-========= ============== ================================================================
-Level     Layers         Use
-========= ============== ================================================================
-Partition M1, M2         Rails along the standard-cell rows
-Partition M5, M6         Straps over the core, M5 straps over the macros to their M4
-                         supply pins
-Partition M6             Supply pins of the abstract
-Top       M1, M2, M5, M6 Rails and straps in the top region, as in the partition
-Top       M8, M9         Straps over the whole die, with vias through M7 onto the
-                         partitions' M6 pins
-Top       M9             Bump points where the supplies enter, 40 um apart or less
-========= ============== ================================================================
+========= ====== ======================= =======================================================
+Level     Layers Width and pitch (um)    Use
+========= ====== ======================= =======================================================
+Partition M1, M2 0.018 at 0.54           Rails along the standard-cell rows
+Partition M5     0.12 pairs at 1.35      Straps over the core
+Partition M6     0.288 at 5.4            Straps over the core, which are the supply pins of the
+                                         abstract
+Partition M5     0.12 at 2.7             Straps over each RAM, tied down to its M4 supplies and up
+                                         to M6
+Top       M1, M2 0.018 at 0.54           Rails in the top region
+Top       M5, M6 0.12 and 0.288 at 5.4   Straps in the top region
+Top       M5     0.12 at 2.7             Straps over each top RAM, tied to M4 and M6
+Top       M7     0.544 at 10.8           Straps over the die, tied down to the partitions' M6
+                                         pins
+Top       M8, M9 1.6 at 21.6             Straps over the die, with the supply pins on M9
+========= ====== ======================= =======================================================
+
+The M5 straps of the partition are 1.35 um apart to keep each rail within
+0.7 um of a via stack, because the thin rails and their single-cut stacks
+carry most of the partition's drop. They take about a quarter of the M5
+tracks. The partition's RAM grid keeps its halo only on the sides that
+carry pins, so the core straps reach the top row of the strip. The default
+via array from M6 to M7 breaks the via spacing rule and the one from M8 to
+M9 breaks the stream-out, so the top uses cut pitches of 0.078 um and
+0.114 um there. The M9 pins have not yet been laid out as bump points
+(flow run ``pbuf_top_floorplan_1``).
 
 12.2 Macro power
 ----------------
@@ -997,6 +1182,23 @@ M8 and M9 straps are sized to keep the effective sheet resistance of the upper
 grid under 3.9 ohm/sq. These figures are derived by hand. The IR check of each
 level measures the drop of that level against its share.
 
+A static drop estimate of the placed partition at depth 24 was made with
+``analyze_power_grid`` at the slow corner and an assumed input activity of
+0.2 (flow run ``bank_pdn_ir``). Its results are given in the following
+table. The estimate is not the sign-off IR check, which has not yet been run
+at either level, and the top has no estimate yet.
+
+==== ===== ===== ===============
+Net  Drop  Limit Partition power
+==== ===== ===== ===============
+VDD  0.31% 0.5%  69 mW
+VSS  0.36% 0.5%  69 mW
+==== ===== ===== ===============
+
+At its assumed activity the estimate puts the partition at about twice the
+planned 33 mW. The bump pitch above rests on the planned power density and
+is not yet confirmed by a measured drop of the top.
+
 13 Budgets
 ==========
 
@@ -1043,28 +1245,105 @@ Vt mix                  SLVT at most 28% of the cells of each level
 ======================= ===============================================
 
 Timing is signed off flat across both levels with extracted parasitics, in
-all three modes.
+all three modes. The placed figures of sections 11.2 and 11.3 use ideal
+clocks and estimated parasitics, and timing after the clock tree has not
+yet been measured (section 16.4).
 
+13.3 Constraints
+----------------
 
-13.3 Cells
+The constraints of each level are kept in ``flow/sdc`` as one file per mode
+and one interface file that every mode reads. Port delays are counted from
+the mean clock arrival at the registers of the level. The settings of the
+two levels are given in the following table.
+
+==================== =========================================== ===========================================
+Item                 ``pbuf_bank``                               ``pbuf_top``
+==================== =========================================== ===========================================
+``clk``              1.0 ns in ``func`` and ``mbist``, 10 ns in  as the partition
+                     ``shift``
+``pclk``             none                                        10 ns in every mode
+Uncertainty          30 ps setup, 8 ps hold                      30 ps setup, 8 ps hold
+Derates              5% early and late on cells and nets         5% early and late on cells and nets
+Typical-only macros  10% on ``fakeram_256x64`` cell delays       10% on the three top macro types
+Driver and load      ``BUFx4_ASAP7_75t_R`` on inputs, 10 fF on   ``BUFx4_ASAP7_75t_R`` on inputs, 10 fF on
+                     outputs                                     outputs
+Signal ports         600 ps max and 0 min on every functional,   The budgets of section 13.1
+                     reset and MBIST port
+Scan ports           600 ps in ``func`` and ``mbist``, 2 ns in   400 ps in ``func`` and ``mbist``, 2 ns in
+                     ``shift``                                   ``shift``
+``scan_en``,         case analysis, 0 in ``func`` and ``mbist``, case analysis, 0 in ``func`` and ``mbist``,
+``test_mode``        1 in ``shift``                              1 in ``shift``
+==================== =========================================== ===========================================
+
+The typical-only macros have no slow or fast view, so their delays take a
+larger derate. The scan ports are idle outside ``shift`` and keep a budget
+there only so that every port is constrained.
+
+The timing exceptions of the sign-off modes are all at the top and are
+given in the following table with their reasons.
+
++--------------------------------------+--------------------+----------------------------------------------+
+| Exception                            | Modes              | Reason                                       |
++======================================+====================+==============================================+
+| ``set_max_delay 1000                 | ``func``,          | Every crossing passes a synchronizer or a    |
+| -ignore_clock_latency`` from ``clk`` | ``mbist``          | handshake (section 3.2), so each path needs  |
+| to ``pclk`` and from ``pclk`` to     |                    | only to settle within one ``clk`` period,    |
+| ``clk``                              |                    | whatever the clock latencies.                |
++--------------------------------------+--------------------+----------------------------------------------+
+| ``set_false_path -hold`` from        | ``func``,          | The clocks are asynchronous, so a hold check |
+| ``clk`` to ``pclk`` and from         | ``mbist``          | between them has no meaning.                 |
+| ``pclk`` to ``clk``                  |                    |                                              |
++--------------------------------------+--------------------+----------------------------------------------+
+| ``set_max_delay 1000                 | all                | The resets are asynchronous and enter only   |
+| -ignore_clock_latency`` from         |                    | through their reset synchronizers. Each gets |
+| ``rst_n`` and from ``presetn``       |                    | a zero input delay on its own clock so that  |
+|                                      |                    | every input is constrained, and the bound    |
+|                                      |                    | then replaces it.                            |
++--------------------------------------+--------------------+----------------------------------------------+
+| ``set_false_path -hold`` from        | all                | The reset synchronizer resolves any edge of  |
+| ``rst_n`` and from ``presetn``       |                    | its reset.                                   |
++--------------------------------------+--------------------+----------------------------------------------+
+
+In ``shift`` the two clocks have no exception, because the tester drives
+both from one waveform and they are timed together.
+
+Placement and repair read a separate flow-only constraint file at each
+level, which sign-off never reads. The partition's file leaves ``scan_en``
+and ``test_mode`` free and gives the scan ports no outside delay, so that the
+flow repairs hold on the shift paths at the functional clock, ten times
+faster than in ``shift``. The top's file holds ``test_mode`` at 0, because
+it reaches only the partitions, whose views give it no arc. It also gives
+``scan_en`` a multicycle path of ten cycles for setup and nine for hold,
+because a change of ``scan_en`` between shift and capture comes at least ten
+``clk`` cycles ahead of the edge that must see it (Apricot-PBUF Interface
+Specification, section 2.4). Timed in one cycle, its tree of about 7,000 pins failed by
+160 ps and drove the repair (flow run ``pbuf_top_place_1``, flow WNS
+-160.0 ps and TNS -308,949 ps before, 0 and 0 after). The sign-off modes fix
+``scan_en`` by case analysis instead, because it is constant within each of
+them, so the multicycle path never reaches sign-off.
+
+13.4 Cells
 ----------
 
 The cell counts are given in the following table. The planned counts come
 from the requirements, and the measured ones from the flow runs named. The
-queue depth ``REQ_QUEUE_DEPTH`` is the main lever on the partition's size.
+partition's counts include its eight macros, and the queue depth
+``REQ_QUEUE_DEPTH`` is the main lever on its size.
 
-=================== ============= ==================================== ======
-Level               Planned cells Measured cells                       Macros
-=================== ============= ==================================== ======
-``pbuf_bank``       about 21,000  12,400 placed, without taps          8
-                                  (``bank_place_1``)
-``pbuf_top``        about 17,000  42,873 synthesized                   7
-                                  (``pbuf_top_synth_1``)
-Slice               about 101,000 not measured                         39
-=================== ============= ==================================== ======
+============= ============= ================================ ============================= ======
+Level         Planned cells Synthesized                      Placed, without taps          Macros
+============= ============= ================================ ============================= ======
+``pbuf_bank`` about 21,000  15,123 (``bank_queue_depth``)    15,115 (``bank_place_24``)    8
+``pbuf_top``  about 17,000  43,509 (``pbuf_top_place_1``)    45,323 (``pbuf_top_place_1``) 7
+Slice         about 101,000 4 x 15,123 + 43,509 = 104,001    not measured                  39
+============= ============= ================================ ============================= ======
 
-The top is 2.5 times its plan, and its reclaim engine holds 41% of its
-flops. The partition is below its plan at every depth of the accepted range.
+The slice is 3% above its plan at synthesis. The top is about 2.5 times its
+plan. Its syntheses gave 42,049 to 43,509 cells and 6,700 to 7,001 flops
+(flow runs ``pbuf_top_synth_1`` and ``pbuf_top_place_1``), and its reclaim
+engine holds 41% of the flops. The partition is below its plan at every
+depth of the accepted range.
 
 14 Performance Figures
 ======================
@@ -1087,8 +1366,7 @@ FIGURE line                  Run          Limit          Measured Measured quant
 
 The stated rates of section 6.2 for single-cell packets are checked by the
 bench run ``short``, and the full rate for five-cell packets at the largest
-specified skew by the bench run ``five``. Every run of that bench check
-passed. No netlist has been simulated yet.
+specified skew by the bench run ``five``.
 
 15 Model Checking
 =================
@@ -1204,3 +1482,179 @@ page fall in consecutive batches, with a window of 255 cycles so that they
 merge, with four free pages that are reused as soon as they are freed, and
 with all four span logs filled at once. The other findings are cases of the
 runs named in the table.
+
+16 Verification
+===============
+
+16.1 Benches
+------------
+
+Every run of the top-level testbench passed in the sign-off bench check on
+the RTL, and their figures are given in section 14. The bench run ``latency``
+also checks that ``req_ready`` falls when all four groups read one bank in
+every cycle.
+
+The partition bench drives the partition ports as the top's writer,
+scheduler and MBIST controller do. It checks the partition rules of the
+Apricot-PBUF Interface Specification, section 11, in every cycle, and every
+read against the data last written. Its runs are given in the following
+table.
+
+=========== ==================================================================
+Run         Content
+=========== ==================================================================
+``traffic`` Every page written, mixed reads and writes over all pages, queues
+            filled to their depth with one group starved at a time, grants
+            slower than requests, hot pages while both rows are read, and
+            every page read back
+``hold``    One page written again and again while its row is read in every
+            cycle, then two to four pages of one row, then hot pages in both
+            rows with one row kept busy
+``mbist``   A march on a drained partition, timed to the cycle, then a core
+            reset and traffic from its first cycle
+``reset``   A write and a bypass read of one page in the first cycle after
+            reset, then four core resets in mid-traffic with writes held and
+            queues full, each followed by traffic from its first cycle
+=========== ==================================================================
+
+The partition's sign-off configuration adds this bench to its coverage and
+mutant checks. All four runs passed in the mutant check without a mutant.
+
+16.2 Scan and reset checks
+--------------------------
+
+The project's own scan and reset checks are given in the following table,
+with their results (flow runs ``scan_chains`` and ``scan_reset_xcheck``).
+The scan checks read the placed databases of both levels. CI runs ``chain-report``,
+``scan-sim``, ``xcheck`` and ``scan-check-tests``. The others run outside
+CI.
+
++----------------------------+--------------------------------------------+------------------------------------------+
+| Check                      | Method                                     | Result                                   |
++============================+============================================+==========================================+
+| ``make chain-report``      | Traces each chain of the placed partition  | PASS, with the chains and lockup latches |
+|                            | from ``scan_in`` through SI, QN, buffers,  | of section 10                            |
+|                            | inverters and lockup latches to            |                                          |
+|                            | ``scan_out``, and checks balance, lockup   |                                          |
+|                            | latches, synchronizer first stages and     |                                          |
+|                            | clock-gate test enables                    |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make chain-report-top``  | The same on the placed top                 | PASS, with the chains and lockup latch   |
+|                            |                                            | of section 10                            |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make scan-sim``          | Shifts a random stream through every chain | PASS, 8 chains flushed in 666 cycles     |
+|                            | of the partition netlist at 10 ns, with    |                                          |
+|                            | ``scan_en`` and ``test_mode`` at 1, and    |                                          |
+|                            | expects it at ``scan_out`` after the       |                                          |
+|                            | chain's length, complemented for an odd    |                                          |
+|                            | length                                     |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make scan-sim-slice``    | The same on the top netlist with four      | PASS, 40 chains flushed in 1,132 cycles  |
+|                            | copies of the partition's                  |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make xcheck``            | Four-state RTL simulation of the top in    | PASS, with the port timing around each   |
+|                            | Icarus. Both resets are applied, one cell  | reset that the Apricot-PBUF Interface    |
+|                            | is written, read and reclaimed, and each   | Specification, section 7, gives          |
+|                            | reset is then pulsed alone. The control    |                                          |
+|                            | outputs must be known, and closed while    |                                          |
+|                            | their reset is held.                       |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make scan-check-tests``  | Runs each check above on its bad inputs in | Every check failed on each of its 7 bad  |
+|                            | ``tests/cases``, where it must fail with   | inputs                                   |
+|                            | its own message                            |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+| ``make                     | The chain report of the top on its bad     | Failed as required                       |
+| scan-check-tests-top``     | input, a removed lockup latch              |                                          |
++----------------------------+--------------------------------------------+------------------------------------------+
+
+The simulations have no delays, so shift timing and hold are left to
+sign-off timing in ``shift``. Capture and pattern generation are not
+covered. The four-state check simulates only the RTL, starts no MBIST and
+holds ``scan_en`` and ``test_mode`` at 0. The placed top that these checks
+read was placed with the depth-16 partition views, and the slice simulation
+joined it with the current partition netlist, whose ports are the same.
+
+The floorplan check ``flow/check_floorplan.py`` (``make bank-check``) holds
+the placed partition in CI to its floorplan and scan targets. It checks the
+outline, the utilization at floorplan and placed, the macro keep-outs, pin
+side and layers, the supply pins, the macro slots and orientation, the slice
+pairs facing each other, the scan flops and chains, and the routing and
+supply layers. All 13 checks passed in the flow run ``bank_place_24``. CI
+does not run it on the placed top.
+
+16.3 Mutants and coverage
+-------------------------
+
+The mutant checks of ``signoff`` at both levels and its coverage check of
+the top were run at ``REQ_QUEUE_DEPTH`` 24 and passed. The mutant results
+are given in the following table. The partition's figures count the top-level testbench and
+the partition bench together. The top-level testbench alone catches 26 of 30
+over all modules and 16 of 20 in control logic at the partition, and only
+that figure binds at a release.
+
+============= ============== ==============
+Level         All modules    Control logic
+============= ============== ==============
+``pbuf_top``  27 of 30       17 of 20
+``pbuf_bank`` 29 of 30       17 of 20
+============= ============== ==============
+
+The coverage of the top reached 98.9% of lines and 97.8% of branches, and
+no coverage figure of the partition is recorded. The survivors are given in
+the following table with the reason that each survives.
+
++-----------+--------+-----------------------------------+------------------------------------------------+
+| Level     | Mutant | Change                            | Reason                                         |
++===========+========+===================================+================================================+
+| top       | 8      | Fill write of free-list queue 3   | The queue's fill counter wraps back to the     |
+|           |        | inverted                          | same values, which the ports do not show.      |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| top       | 23     | Collar comparator of span log 2   | Shows only with a faulty macro.                |
+|           |        | stuck at no mismatch              |                                                |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| top       | 30     | Crossbar idle ignores             | The MBIST drain ends one cycle earlier, which  |
+|           |        | ``req_ready``                     | is not specified to the cycle.                 |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| partition | 7      | ``mbist_fail`` keeps loading      | Shows only with a faulty macro.                |
+|           |        | after ``mbist_done``              |                                                |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| top       | 94     | March start of ``u_bank2`` taken  | The march of one partition starts a cycle      |
+|           | control| from the inverted run edge        | late, and the slice's done is not specified to |
+|           |        |                                   | the cycle.                                     |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| top       | 98     | Element pairing of the free-list  | The march still passes on a fault-free macro,  |
+|           | control| march inverted                    | and the free list ends before the 256-word     |
+|           |        |                                   | macros, which set the run time.                |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| top       | 107    | Counter snapshot loaded before    | The early load is overwritten by the next      |
+|           | control| the APB block is primed           | snapshot before ``pready`` first rises.        |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| partition | 105    | Run edge register stuck at 0      | The march starts again after done, while the   |
+|           | control|                                   | collars stay in test and done and fail are     |
+|           |        |                                   | already held.                                  |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| partition | 106    | Busy flag of the march held in    | Busy only blocks a second start during a run,  |
+|           | control| reset                             | and the start is a one-cycle pulse.            |
++-----------+--------+-----------------------------------+------------------------------------------------+
+| partition | 107    | ``rd_tag`` register loads in      | ``rd_tag`` changes only while ``rd_valid`` is  |
+|           | control| every cycle                       | 0, where it is not specified.                  |
++-----------+--------+-----------------------------------+------------------------------------------------+
+
+16.4 Not yet measured
+---------------------
+
+The items in the following table have not yet been run or measured.
+
+================================ ====================================================================
+Item                             State
+================================ ====================================================================
+Clock tree                       Tried on the partition in the flow run ``bank_cts_probe``, whose
+                                 hold repair stopped with RSZ-0060. Not tried on the top.
+Routing                          Not run at either level, so there is no DRC, antenna or LVS result
+Timing after the clock tree      Not measured, in any mode, at either level or flat across both
+Static IR drop by sign-off       Not run at either level. The partition has a flow estimate (section
+                                 12.3) and the top has none.
+Netlist simulation               Not run, apart from the scan shift simulations
+Placed top at depth 24           Not placed. The placed top used the depth-16 partition views.
+Floorplan check of the top       Not run in CI
+================================ ====================================================================

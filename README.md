@@ -38,8 +38,8 @@ names the run that gave it.
 | Scan chains | 8 per level, within 10% of the mean | bank 409 to 410 flops, top 875 to 876 | placement runs |
 | Partition cells, `REQ_QUEUE_DEPTH` 24 | about 21,000 | 15,123 (synthesis) | runs/bank_queue_depth.rst |
 | Top cells | about 17,000 | 43,509 (synthesis) | runs/pbuf_top_synth_1.rst |
-| Mutants caught, all modules | 26 of 30 | 24 of 30 at each level | `make mutants` |
-| Coverage, lines and branches | 90% | 98.9% and 97.8% (top) | `make coverage` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | top 27 and 17, partition 29 and 17 | `make mutants` |
+| Coverage, lines and branches | 90% | top 99.6% and 98.7%, partition 99.1% and 98.7% | `make coverage` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | |
 | Setup and hold after routing, every mode | no violation | not yet routed | |
 
