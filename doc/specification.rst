@@ -1599,9 +1599,10 @@ Level         All modules    Control logic
 ``pbuf_bank`` 29 of 30       17 of 20
 ============= ============== ==============
 
-The coverage of the top reached 98.9% of lines and 97.8% of branches, and
-no coverage figure of the partition is recorded. The survivors are given in
-the following table with the reason that each survives.
+The coverage of the top reached 99.6% of lines and 98.7% of branches, and
+that of the partition 99.1% and 98.7% (``make coverage``, with the tests of
+the mutant survivors in place). The survivors are given in the following
+table with the reason that each survives.
 
 +-----------+--------+-----------------------------------+------------------------------------------------+
 | Level     | Mutant | Change                            | Reason                                         |
