@@ -136,6 +136,15 @@ run is after its repair stopped.
      - n/a
      - 6,368.4
 
+   * - `pbuf_top_place_2`_
+     - detailed placement, depth 24
+     - +34.0
+     - 0.0
+     - -15.5
+     - 0.099
+     - n/a
+     - 6,355.0
+
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
 .. _bank_place_1: bank_place_1.rst
@@ -147,3 +156,4 @@ run is after its repair stopped.
 .. _pbuf_top_synth_1: pbuf_top_synth_1.rst
 .. _pbuf_top_floorplan_1: pbuf_top_floorplan_1.rst
 .. _pbuf_top_place_1: pbuf_top_place_1.rst
+.. _pbuf_top_place_2: pbuf_top_place_2.rst

@@ -19,10 +19,13 @@ Status
 ------
 
 The design is **not signed off**. The RTL and its testbench are complete at
-full size and pass at both levels, both levels are placed on their designed
-floorplans, and the first routing of the partition is in progress. The
-measured figures below come from the commit that carries this README; each
-names the run that gave it.
+full size and pass at both levels, and both levels are placed on their
+designed floorplans with slow-corner setup met. Neither level has a clock
+tree, routing, GDS or a full sign-off run yet, and RTL freeze is not
+declared. Each figure below names the run that gave it. The bench, coverage
+and mutant figures come from RTL commit a266a46 and testbench commit
+bbcd55b, run again by CI on the landing commit; the placement figures come
+from the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,12 +35,12 @@ names the run that gave it.
 | Read latency without contention | at most 7 cycles | 6 | bench `latency` |
 | MBIST, APB start to done, 39 macros | at most 10,000 cycles | 2,640 | bench `mbist` |
 | Slow-corner setup, placed `pbuf_bank` | within about 5% of 1.0 ns | WNS +162.8 ps, TNS 0 | runs/bank_place_24.rst |
-| Slow-corner setup, placed `pbuf_top` | within about 5% of 1.0 ns | WNS +44.7 ps, TNS 0 | runs/pbuf_top_place_1.rst |
+| Slow-corner setup, placed `pbuf_top` | within about 5% of 1.0 ns | WNS +34.0 ps, TNS 0 | runs/pbuf_top_place_2.rst |
 | Partition utilization with halos | 56% at placement | 55.7% | runs/bank_place_24.rst |
-| SLVT share of cells | at most 28% | 7.7% bank, 8.7% top | placement runs |
+| SLVT share of cells | at most 28% | 7.7% bank, 10.0% top | placement runs |
 | Scan chains | 8 per level, within 10% of the mean | bank 409 to 410 flops, top 875 to 876 | placement runs |
 | Partition cells, `REQ_QUEUE_DEPTH` 24 | about 21,000 | 15,123 (synthesis) | runs/bank_queue_depth.rst |
-| Top cells | about 17,000 | 43,509 (synthesis) | runs/pbuf_top_synth_1.rst |
+| Top cells | about 17,000 | 43,509 (synthesis), 44,913 placed | runs/pbuf_top_synth_1.rst, runs/pbuf_top_place_2.rst |
 | Mutants caught, all modules and control | 26 of 30 and 14 of 20 | top 27 and 17, partition 29 and 17 | `make mutants` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.7%, partition 99.1% and 98.7% | `make coverage` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | |
