@@ -880,25 +880,23 @@ that holds the site and the M3 and M5 track pitches, so that the partition's
 M3 and M5 pins stay on the top's tracks. Two partitions and the channel set
 the width W, and the height is 2W rounded up to two rows. The north row sits
 against the die top, and the top region fills the space between the rows.
-The partition placements of the placed top (flow run ``pbuf_top_floorplan_1``)
-are given in the following table.
+The partition placements of the placed top (flow run ``pbuf_top_place_2``,
+at depth 24) are given in the following table.
 
 =========== ================== =========== ===============
 Instance    Origin (um)        Orientation Port edge faces
 =========== ================== =========== ===============
-``u_bank0`` (0, 282.960)       R0          south
-``u_bank1`` (103.680, 282.960) R0          south
+``u_bank0`` (0, 275.400)       R0          south
+``u_bank1`` (103.680, 275.400) R0          south
 ``u_bank2`` (0, 0)             MX          north
 ``u_bank3`` (103.680, 0)       MX          north
 =========== ================== =========== ===============
 
-Note that the placed top used a partition view of 94.014 x 112.860 um from
-the earlier placement at a queue depth of 16 (flow run
-``pbuf_top_abstract``). The die is derived again from the current partition
-on every build. At depth 24 the partition keeps its width and is
-120.420 um tall, so the die stays 197.694 x 395.820 um, the north row moves
-down to y = 275.400 um, and the top region is 154.980 um tall. These
-depth-24 figures of the top are derived and have not yet been placed.
+The die is derived again from the current partition on every build. At
+depth 24 the partition is 94.014 x 120.420 um, so the die is 197.694 x
+395.820 um and the top region is 154.980 um tall. The earlier placements of
+flow run ``pbuf_top_place_1`` used a partition view of 94.014 x 112.860 um
+from depth 16, with the north row at y = 282.960 um.
 
 11.2 Partition
 --------------
@@ -1055,20 +1053,20 @@ Span log 2    (154.224, 179.088)   R0
 Span log 3    (154.224, 158.256)   R0
 ============= ==================== ===========
 
-The placed top (flow run ``pbuf_top_place_1``) has the figures in the
-following table, with ideal clocks, estimated parasitics and the functional
-case analysis. They rest on the partition views of the depth-16 placement
-and the typical-only top RAMs, and are estimates.
+The placed top (flow run ``pbuf_top_place_2``, at depth 24) has the
+figures in the following table, with ideal clocks, estimated parasitics and
+the functional case analysis. They rest on partition views written from the
+placed partition and on the typical-only top RAMs, and are estimates.
 
 ===================================== ====================
 Figure                                Placed
 ===================================== ====================
-Setup WNS and TNS, slow corner        +44.7 ps, 0
-Setup WNS, fast corner                +227.5 ps
-Hold WNS, fast corner, before repair  -11.6 ps
-Cells without taps                    45,323
-Cell area without taps                6,368.4 um2
-Vt mix (LVT, RVT, SLVT)               29.1%, 62.2%, 8.7%
+Setup WNS and TNS, slow corner        +34.0 ps, 0
+Setup WNS, fast corner                +176.8 ps
+Hold WNS, fast corner, before repair  -15.5 ps
+Cells without taps                    44,913
+Cell area without taps                6,355.0 um2
+Vt mix (LVT, RVT, SLVT)               29.4%, 60.6%, 10.0%
 ===================================== ====================
 
 11.4 Pins
@@ -1335,7 +1333,7 @@ partition's counts include its eight macros, and the queue depth
 Level         Planned cells Synthesized                      Placed, without taps          Macros
 ============= ============= ================================ ============================= ======
 ``pbuf_bank`` about 21,000  15,123 (``bank_queue_depth``)    15,115 (``bank_place_24``)    8
-``pbuf_top``  about 17,000  43,509 (``pbuf_top_place_1``)    45,323 (``pbuf_top_place_1``) 7
+``pbuf_top``  about 17,000  43,509 (``pbuf_top_place_1``)    44,913 (``pbuf_top_place_2``) 7
 Slice         about 101,000 4 x 15,123 + 43,509 = 104,001    not measured                  39
 ============= ============= ================================ ============================= ======
 
