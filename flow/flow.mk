@@ -12,8 +12,8 @@ FLOW_CORES    := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 FLOW_CHECKS   := $(wildcard $(PBUF_FLOW)/scripts/check_*.tcl) $(PBUF_FLOW)/scripts/run_checks.tcl
 
-.PHONY: bank-sdc bank-synth bank-floorplan bank-gp bank-place bank-cts bank-check bank-report \
-        flow-check-tests bank-clean FORCE
+.PHONY: bank-sdc bank-synth bank-floorplan bank-gp bank-place bank-cts bank-route bank-final \
+        bank-abstract bank-clock-report bank-check bank-report flow-check-tests bank-clean FORCE
 
 # ---- pbuf_bank -------------------------------------------------------
 BANK_RUN     ?= pbuf_bank
@@ -30,6 +30,13 @@ BANK_FLOORPLAN := $(BANK_RESULTS)/2_floorplan.odb
 BANK_GP        := $(BANK_RESULTS)/3_3_place_gp.odb
 BANK_PLACED    := $(BANK_RESULTS)/3_place.odb
 BANK_CTS       := $(BANK_RESULTS)/4_cts.odb
+BANK_ROUTED    := $(BANK_RESULTS)/5_route.odb
+BANK_GDS       := $(BANK_RESULTS)/6_final.gds
+BANK_ABSTRACT  := $(BANK_WORK)/abstract
+BANK_VIEWS     := $(BANK_RESULTS)/pbuf_bank.lef \
+                  $(BANK_ABSTRACT)/pbuf_bank_slow.lib \
+                  $(BANK_ABSTRACT)/pbuf_bank_fast.lib \
+                  $(BANK_ABSTRACT)/pbuf_bank_typical.lib
 
 bank-sdc:       $(BANK_WORK)/pbuf_bank_flow.sdc
 bank-synth:     $(BANK_SYNTH)
@@ -37,6 +44,9 @@ bank-floorplan: $(BANK_FLOORPLAN)
 bank-gp:        $(BANK_GP)
 bank-place:     $(BANK_PLACED)
 bank-cts:       $(BANK_CTS)
+bank-route:     $(BANK_ROUTED)
+bank-final:     $(BANK_GDS)
+bank-abstract:  $(BANK_VIEWS)
 
 $(BANK_WORK)/pbuf_bank_flow.sdc: $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
 	mkdir -p $(BANK_WORK)
@@ -64,8 +74,42 @@ $(BANK_GP): $(BANK_FLOORPLAN) $(PBUF_FLOW)/scripts/post_global_place.tcl $(PBUF_
 $(BANK_PLACED): $(BANK_GP) $(PBUF_FLOW)/scripts/post_detail_place.tcl
 	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(BANK_CTS): $(BANK_PLACED) $(PBUF_FLOW)/scripts/post_cts.tcl
+$(BANK_CTS): $(BANK_PLACED) $(PBUF_FLOW)/scripts/bank_pre_cts.tcl $(PBUF_FLOW)/scripts/post_cts.tcl
 	$(BANK_ORFS) do-cts
+
+$(BANK_ROUTED): $(BANK_CTS)
+	$(BANK_ORFS) do-route
+
+# The final report writes the database and the DEF before it extracts
+# parasitics, and the GDS is streamed from that DEF.
+$(BANK_GDS): $(BANK_ROUTED)
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
+
+# Clock insertion and skew by branch, after the tree or on the final
+# database (BANK_CLOCK_STAGE=6_final).
+BANK_CLOCK_STAGE ?= 4_cts
+bank-clock-report:
+	test -s $(BANK_RESULTS)/$(BANK_CLOCK_STAGE).odb
+	rm -f $(BANK_REPORTS)/clock_$(BANK_CLOCK_STAGE).rpt
+	$(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/bank_clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(BANK_CLOCK_STAGE) BANK_CLOCK_STAGE=$(BANK_CLOCK_STAGE)
+	test -s $(BANK_REPORTS)/clock_$(BANK_CLOCK_STAGE).rpt
+
+# Partition views for the top, from the routed database. Each corner is
+# written in its own openroad run, because a view written with several
+# corners loaded takes the slow clock-to-output at the fast corner too.
+BANK_ABSTRACT_RUN = $(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/bank_abstract.tcl \
+                    PBUF_ABSTRACT_DIR=$(BANK_ABSTRACT) \
+                    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+$(BANK_VIEWS) &: $(BANK_GDS) $(PBUF_FLOW)/scripts/bank_abstract.tcl
+	rm -f $(BANK_VIEWS)
+	mkdir -p $(BANK_ABSTRACT)
+	$(BANK_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(BANK_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(BANK_ABSTRACT_RUN) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
+	for view in $(BANK_VIEWS); do test -s $$view || exit 1; done
 
 bank-check: $(BANK_PLACED)
 	openroad -python -exit $(PBUF_FLOW)/check_floorplan.py bank $(BANK_PLACED) $(BANK_WORK)

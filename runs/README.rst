@@ -7,10 +7,12 @@ Flow runs
 The flow runs that decided something are listed in the following table.
 Slack is at the slow corner for setup and at the fast corner for hold, on
 the placed database with estimated parasitics, ideal clocks, 5% OCV and
-30 ps setup uncertainty. Overflow is the global placer's final density
-overflow. No run has been routed, so there is no DRC count yet. Area is
-the standard-cell area without taps. The hold figure of the clock tree
-run is after its repair stopped.
+30 ps setup uncertainty. After the clock tree, clocks are propagated, and
+routed runs give sign-off's slack from extracted parasitics. Overflow is
+the global placer's final density overflow, or the global router's for
+routed runs, and DRC is sign-off's count of judged markers. Area is the
+standard-cell area without taps. The hold figure of the clock tree probe
+is after its repair stopped.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +146,30 @@ run is after its repair stopped.
      - 0.099
      - n/a
      - 6,355.0
+   * - `bank_cts_1`_
+     - clock tree, RAMs on the clock-gate tree, hold repaired
+     - +153.4
+     - 0.0
+     - +10.0
+     - n/a
+     - n/a
+     - 2,560.8
+   * - `bank_route_1`_ run 1
+     - GDS, sign-off failed on the scan outputs
+     - +140.2
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 2,578.9
+   * - `bank_route_1`_ run 2
+     - GDS and views, sign-off open on its record row
+     - +145.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 2,579.5
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -157,3 +183,5 @@ run is after its repair stopped.
 .. _pbuf_top_floorplan_1: pbuf_top_floorplan_1.rst
 .. _pbuf_top_place_1: pbuf_top_place_1.rst
 .. _pbuf_top_place_2: pbuf_top_place_2.rst
+.. _bank_cts_1: bank_cts_1.rst
+.. _bank_route_1: bank_route_1.rst

@@ -57,9 +57,9 @@ The step reported:
        final |       0 |    1355 |            0 |    +1.2% |  10.016 |   0.000 | wr_data_q[76]$_DFF_P_/D
    [INFO RSZ-0032] Inserted 1355 hold buffers.
 
-Of the 775 endpoints, about 340 are the D pins of the input registers,
-whose ports have no minimum outside delay, and about 80 are
-holding-buffer entries fed from the write input register.
+Of the 423 endpoints below zero before repair, about 340 were pins of
+the input registers, whose ports have no minimum outside delay, and 80
+were holding-buffer entries fed from the write input register.
 
 3 Results
 ---------

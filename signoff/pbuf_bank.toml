@@ -81,3 +81,15 @@ reason = "flops are swapped to scan flops and stitched into chains after synthes
 top      = "pbuf_bank_tb"
 files    = ["tb/pbuf_tb_pkg.sv", "tb/pbuf_bank_tb.sv"]
 plusargs = ["+test=traffic", "+test=hold", "+test=mbist", "+test=reset"]
+
+# ---- Structure -------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock-gate branch to another, so that shift holds across the branches' skew"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is part of the partition's test interface and is held at 0 outside shift; no partition logic needs it yet, because the clock gates take scan_en and the resets are synchronous"

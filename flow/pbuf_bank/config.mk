@@ -72,6 +72,11 @@ export POST_DETAIL_PLACE_TCL = $(PBUF_FLOW)/scripts/post_detail_place.tcl
 export PBUF_SCAN_CHAINS      = 8
 
 # ---- Clock tree ------------------------------------------------------
+export PRE_CTS_TCL            = $(PBUF_FLOW)/scripts/bank_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PBUF_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+
+# Scan hops between neighbouring flops hold by 10 to 20 ps, so a 20 ps
+# margin made about 2,100 of them repair targets. 10 ps covers the few
+# picoseconds that flat timing reads worse than the partition alone.
+export HOLD_SLACK_MARGIN      = 10
