@@ -1,0 +1,18 @@
+name,figure,value
+pbuf_bank,bench_mbist_cycles,2640
+pbuf_bank,bench_read_cells_per_kcycle,3000
+pbuf_bank,bench_read_latency_cycles,6
+pbuf_bank,bench_reclaim_pages_per_kcycle,1693
+pbuf_bank,bench_write_cells_per_kcycle,1000
+pbuf_bank,cell_area_um2,2579.48
+pbuf_bank,core_area_um2,11090.7
+pbuf_bank,die_area_um2,11321.2
+pbuf_bank,excepted_endpoints,0
+pbuf_bank,exceptions,6
+pbuf_bank,hold_slack_ns,0.007594
+pbuf_bank,period_ns,1
+pbuf_bank,power_mw,54.4223
+pbuf_bank,setup_slack_ns,0.145815
+pbuf_bank,synth_cells,15115
+pbuf_bank,timed_endpoints,22374
+pbuf_bank,wire_length_um,130011
