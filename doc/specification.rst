@@ -1639,7 +1639,36 @@ table with the reason that each survives.
 |           | control| every cycle                       | 0, where it is not specified.                  |
 +-----------+--------+-----------------------------------+------------------------------------------------+
 
-16.4 Not yet measured
+16.4 Partition sign-off
+-----------------------
+
+The partition was taken through clock tree, routing, fill and GDS (flow
+runs ``bank_cts_1`` and ``bank_route_1``), and its whole ``signoff`` run
+passes every check, in every mode at the slow and fast corners. The RAM
+clock pins are taken off the tree before it is built and fed from the
+clock-gate tree afterwards, so the RAMs are clocked about 50 ps (slow) and
+30 ps (fast) ahead of the registers and their inputs meet hold without delay
+cells. The flow repairs hold to a 10 ps margin. The top's clock tree must
+allow for the partition's insertion delay given below. The main figures,
+recorded in ``runs/signoff.csv``, are given in the following table.
+
+=============================== =====================
+Figure                          Value
+=============================== =====================
+Setup slack, worst mode, slow   +145.8 ps
+Hold slack, worst mode, fast    +7.6 ps
+Clock latency, slow             242 ps
+Clock skew                      57 ps
+Cell area                       2,579.5 um2
+Power, workload run             54.4 mW
+Static IR drop                  0.22% (limit 0.5%)
+Router violations, DRC, LVS     0, clean, clean
+=============================== =====================
+
+The RAM timing, power and drop rest on the typical-only RAM model and are
+estimates.
+
+16.5 Not yet measured
 ---------------------
 
 The items in the following table have not yet been run or measured.
@@ -1647,13 +1676,10 @@ The items in the following table have not yet been run or measured.
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-Clock tree                       Tried on the partition in the flow run ``bank_cts_probe``, whose
-                                 hold repair stopped with RSZ-0060. Not tried on the top.
-Routing                          Not run at either level, so there is no DRC, antenna or LVS result
-Timing after the clock tree      Not measured, in any mode, at either level or flat across both
-Static IR drop by sign-off       Not run at either level. The partition has a flow estimate (section
-                                 12.3) and the top has none.
-Netlist simulation               Not run, apart from the scan shift simulations
-Placed top at depth 24           Not placed. The placed top used the depth-16 partition views.
+Top clock tree and routing       Not run. The top is placed (flow run ``pbuf_top_place_2``).
+Top sign-off                     Not run, so the top's timing after the tree, IR drop, DRC and LVS
+                                 are not measured
+Flat timing                      Not run across the two levels
+Summed IR drop                   Not computed, since the top's drop is not measured
 Floorplan check of the top       Not run in CI
 ================================ ====================================================================

@@ -18,14 +18,15 @@ top macros in grey. The picture of the placed partition is
 Status
 ------
 
-The design is **not signed off**. The RTL and its testbench are complete at
-full size and pass at both levels, and both levels are placed on their
-designed floorplans with slow-corner setup met. Neither level has a clock
-tree, routing, GDS or a full sign-off run yet, and RTL freeze is not
-declared. Each figure below names the run that gave it. The bench, coverage
-and mutant figures come from RTL commit a266a46 and testbench commit
-bbcd55b, run again by CI on the landing commit; the placement figures come
-from the same RTL.
+The slice is **not signed off**. The partition `pbuf_bank` is routed to GDS
+and its whole `signoff` run passes every check (build/signoff/pbuf_bank,
+figures in `runs/signoff.csv`, record `runs/bank_route_1.rst`). The top
+`pbuf_top` is placed on its designed floorplan with slow-corner setup met,
+but has no clock tree, routing, GDS or sign-off run yet; flat timing across
+the levels has not been run, and RTL freeze is not declared. Each figure
+below names the run that gave it. The bench, coverage and mutant figures
+come from RTL commit a266a46 and testbench commit bbcd55b and are run again
+by CI on every landing; the flow figures come from the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,18 +37,24 @@ from the same RTL.
 | MBIST, APB start to done, 39 macros | at most 10,000 cycles | 2,640 | bench `mbist` |
 | Slow-corner setup, placed `pbuf_bank` | within about 5% of 1.0 ns | WNS +162.8 ps, TNS 0 | runs/bank_place_24.rst |
 | Slow-corner setup, placed `pbuf_top` | within about 5% of 1.0 ns | WNS +34.0 ps, TNS 0 | runs/pbuf_top_place_2.rst |
-| Partition utilization with halos | 56% at placement | 55.7% | runs/bank_place_24.rst |
+| Partition utilization with halos | 56% at placement | 55.7% placed (signoff's figure with macros: 74.4% routed) | runs/bank_place_24.rst |
 | SLVT share of cells | at most 28% | 7.7% bank, 10.0% top | placement runs |
 | Scan chains | 8 per level, within 10% of the mean | bank 409 to 410 flops, top 875 to 876 | placement runs |
 | Partition cells, `REQ_QUEUE_DEPTH` 24 | about 21,000 | 15,123 (synthesis) | runs/bank_queue_depth.rst |
 | Top cells | about 17,000 | 43,509 (synthesis), 44,913 placed | runs/pbuf_top_synth_1.rst, runs/pbuf_top_place_2.rst |
 | Mutants caught, all modules and control | 26 of 30 and 14 of 20 | top 27 and 17, partition 29 and 17 | `make mutants` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.7%, partition 99.1% and 98.7% | `make coverage` |
-| Static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | |
-| Setup and hold after routing, every mode | no violation | not yet routed | |
+| Partition setup and hold, routed, every mode and corner | no violation | setup +145.8 ps, hold +7.6 ps | signoff on pbuf_bank |
+| Partition clock latency and skew | | 242 ps, 57 ps (slow) | signoff on pbuf_bank |
+| Partition static IR drop | at most 0.5% | 0.22% at 54.4 mW | signoff on pbuf_bank |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations | signoff on pbuf_bank |
+| Top static IR drop, top timing after routing, flat timing | 2.5%, no violation | not yet run | |
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure
-and cause.
+Every check that has been run passes, so `signoff/pending` and
+`tb/pending` hold no rows. What has not been run is open: the top's clock
+tree, routing and sign-off, flat timing, the summed IR drop of both levels,
+and RTL freeze. The mutants that survive, and why, are listed in the
+specification's section on verification results.
 
 Tools
 -----
