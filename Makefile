@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 
-.PHONY: all help ci test model model-test bench coverage mutants early pictures
+.PHONY: all help ci test model model-test bench coverage mutants early pictures signoff
 
 all: help
 
@@ -24,6 +24,7 @@ help:
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
 	@echo "make pictures     placed layout pictures of both levels"
+	@echo "make signoff      both levels to GDS, signoff on each, flat timing and the slice checks"
 	@echo "make chain-report scan chains of the placed partition (tb/tb.mk has the scan and reset checks)"
 
 # ====================================================================
@@ -58,12 +59,16 @@ mutants:
 # Constraints before routing
 # ====================================================================
 
-# The partition is judged on its placed database, the top on its
-# synthesized netlist with the placed partition's views.
-early: $(BANK_PLACED) $(TOP_SYNTH) $(TOP_ABSTRACT_VIEWS)
+# The partition is judged on its placed database, the top on a netlist
+# synthesized with the placed partition's views, so that neither waits
+# for routing.
+EARLY_TOP_NETLIST := build/flow/pbuf_top_early/results/asap7/pbuf_top/base/1_2_yosys.v
+
+early: $(BANK_PLACED)
+	$(MAKE) TOP_VIEWS=placed TOP_RUN=pbuf_top_early top-synth
 	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --early $(BANK_PLACED) --out build/signoff/pbuf_bank.early
 	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) -D bank_views=build/flow/pbuf_top_abstract \
-	  --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pbuf_top.early
+	  --early $(EARLY_TOP_NETLIST) --out build/signoff/pbuf_top.early
 
 # ====================================================================
 # Layout pictures
@@ -76,6 +81,21 @@ pictures: $(BANK_PLACED) $(TOP_PLACED)
 	$(PYTHON_EXE) flow/scripts/layout_picture.py --boxes build/pictures/pbuf_bank.tsv --out doc/images/pbuf_bank_placed.png --width 500
 	openroad -python -exit flow/scripts/layout_boxes.py $(TOP_PLACED) build/pictures/pbuf_top.tsv
 	$(PYTHON_EXE) flow/scripts/layout_picture.py --boxes build/pictures/pbuf_top.tsv --out doc/images/pbuf_top_placed.png --width 300
+
+# ====================================================================
+# Sign-off
+# ====================================================================
+
+# Every level to GDS, then the command on each level and the project's
+# own checks on the routed databases. The partition is signed off first,
+# because the top's levels check reads its report.
+SIGNOFF_OUT := build/signoff
+
+signoff: bank-abstract top-final
+	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_bank
+	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_top
+	$(MAKE) SCAN_STAGE=6_final chain-report chain-report-top scan-sim-slice
+	$(MAKE) flat-timing slice-check
 
 # ====================================================================
 # Continuous integration

@@ -15,6 +15,20 @@ FLOW_CHECKS   := $(wildcard $(PBUF_FLOW)/scripts/check_*.tcl) $(PBUF_FLOW)/scrip
 .PHONY: bank-sdc bank-synth bank-floorplan bank-gp bank-place bank-cts bank-route bank-final \
         bank-abstract bank-clock-report bank-check bank-report flow-check-tests bank-clean FORCE
 
+# ---- Content stamps --------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates,
+# since a fresh checkout dates every source anew while build/ keeps the
+# results. Each stamp lists its inputs' checksums and is rewritten only
+# when they differ, and make reads its date again after the recipe.
+STAMPS := $(PBUF_ROOT)/build/stamps
+stamp   = $(STAMPS)/$(1).sha
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@test -n "$(strip $(STAMP_$*))" || { echo "stamp $*: no inputs listed"; exit 1; }
+	@sha256sum $(sort $(STAMP_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $*: inputs changed"; fi
+
 # ---- pbuf_bank -------------------------------------------------------
 BANK_RUN     ?= pbuf_bank
 BANK_WORK    := $(PBUF_ROOT)/build/flow/$(BANK_RUN)
@@ -48,33 +62,43 @@ bank-route:     $(BANK_ROUTED)
 bank-final:     $(BANK_GDS)
 bank-abstract:  $(BANK_VIEWS)
 
-$(BANK_WORK)/pbuf_bank_flow.sdc: $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
+# The configuration is an input of synthesis, so that a changed setting
+# reruns every stage.
+STAMP_bank_sdc       = $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
+STAMP_bank_synth     = $(wildcard $(PBUF_ROOT)/rtl/*.sv) $(BANK_CONFIG) $(PBUF_FLOW)/scripts/post_synth.tcl \
+                       $(FLOW_CHECKS)
+STAMP_bank_outline   = $(PBUF_FLOW)/scripts/outline.py
+STAMP_bank_floorplan = $(wildcard $(PBUF_FLOW)/pbuf_bank/*.tcl) $(PBUF_FLOW)/scripts/scan_swap.tcl
+STAMP_bank_gp        = $(PBUF_FLOW)/scripts/post_global_place.tcl $(PBUF_FLOW)/scripts/scan_stitch.tcl
+STAMP_bank_place     = $(PBUF_FLOW)/scripts/post_detail_place.tcl
+STAMP_bank_cts       = $(PBUF_FLOW)/scripts/bank_pre_cts.tcl $(PBUF_FLOW)/scripts/post_cts.tcl
+STAMP_bank_abstract  = $(PBUF_FLOW)/scripts/bank_abstract.tcl
+
+$(BANK_WORK)/pbuf_bank_flow.sdc: $(call stamp,bank_sdc)
 	mkdir -p $(BANK_WORK)
-	cat $^ > $@
+	cat $(STAMP_bank_sdc) > $@
 
-# ORFS decides whether synthesis is stale.
-$(BANK_SYNTH): $(BANK_WORK)/pbuf_bank_flow.sdc FORCE
-	$(BANK_ORFS) synth
+$(BANK_SYNTH): $(BANK_WORK)/pbuf_bank_flow.sdc $(call stamp,bank_synth)
+	$(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(BANK_WORK)/outline.mk: $(BANK_SYNTH) $(PBUF_FLOW)/scripts/outline.py
+$(BANK_WORK)/outline.mk: $(BANK_SYNTH) $(call stamp,bank_outline)
 	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/outline.py bank \
 	  --stat $(BANK_REPORTS)/synth_stat.txt --out $(BANK_WORK)
 
-$(BANK_FLOORPLAN): $(BANK_WORK)/outline.mk $(BANK_CONFIG) $(wildcard $(PBUF_FLOW)/pbuf_bank/*.tcl) \
-                   $(PBUF_FLOW)/scripts/scan_swap.tcl $(FLOW_CHECKS)
+$(BANK_FLOORPLAN): $(BANK_WORK)/outline.mk $(call stamp,bank_floorplan)
 	$(BANK_ORFS) do-floorplan
 
 # Ports are fixed in the floorplan, so the two steps that would place
 # them are copies.
-$(BANK_GP): $(BANK_FLOORPLAN) $(PBUF_FLOW)/scripts/post_global_place.tcl $(PBUF_FLOW)/scripts/scan_stitch.tcl
+$(BANK_GP): $(BANK_FLOORPLAN) $(call stamp,bank_gp)
 	cp $(BANK_FLOORPLAN) $(BANK_RESULTS)/3_1_place_gp_skip_io.odb
 	cp $(BANK_FLOORPLAN) $(BANK_RESULTS)/3_2_place_iop.odb
 	$(BANK_ORFS) do-3_3_place_gp
 
-$(BANK_PLACED): $(BANK_GP) $(PBUF_FLOW)/scripts/post_detail_place.tcl
+$(BANK_PLACED): $(BANK_GP) $(call stamp,bank_place)
 	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(BANK_CTS): $(BANK_PLACED) $(PBUF_FLOW)/scripts/bank_pre_cts.tcl $(PBUF_FLOW)/scripts/post_cts.tcl
+$(BANK_CTS): $(BANK_PLACED) $(call stamp,bank_cts)
 	$(BANK_ORFS) do-cts
 
 $(BANK_ROUTED): $(BANK_CTS)
@@ -92,9 +116,14 @@ BANK_CLOCK_STAGE ?= 4_cts
 bank-clock-report:
 	test -s $(BANK_RESULTS)/$(BANK_CLOCK_STAGE).odb
 	rm -f $(BANK_REPORTS)/clock_$(BANK_CLOCK_STAGE).rpt
-	$(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/bank_clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_$(BANK_CLOCK_STAGE) BANK_CLOCK_STAGE=$(BANK_CLOCK_STAGE)
+	$(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(BANK_CLOCK_STAGE) PBUF_CLOCK_STAGE=$(BANK_CLOCK_STAGE)
 	test -s $(BANK_REPORTS)/clock_$(BANK_CLOCK_STAGE).rpt
+
+# The top's tree reads the partition's insertion delay from this report.
+BANK_CLOCK_FINAL := $(BANK_REPORTS)/clock_6_final.rpt
+$(BANK_CLOCK_FINAL): $(BANK_GDS)
+	$(MAKE) bank-clock-report BANK_CLOCK_STAGE=6_final
 
 # Partition views for the top, from the routed database. Each corner is
 # written in its own openroad run, because a view written with several
@@ -103,7 +132,7 @@ BANK_ABSTRACT_RUN = $(BANK_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/bank_abstra
                     PBUF_ABSTRACT_DIR=$(BANK_ABSTRACT) \
                     TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-$(BANK_VIEWS) &: $(BANK_GDS) $(PBUF_FLOW)/scripts/bank_abstract.tcl
+$(BANK_VIEWS) &: $(BANK_GDS) $(call stamp,bank_abstract)
 	rm -f $(BANK_VIEWS)
 	mkdir -p $(BANK_ABSTRACT)
 	$(BANK_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow

@@ -7,10 +7,12 @@
 # and BANK_RESULTS it uses.
 
 # Top runs are pinned to four threads, because the placer's results
-# follow the thread count.
-TOP_CORES := 4
+# follow the thread count. Routing is pinned to eight.
+TOP_CORES       := 4
+TOP_ROUTE_CORES := 8
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-report top-paths top-clean
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final \
+        top-clock-report top-report top-paths top-clean
 
 # ====================================================================
 # Partition abstract
@@ -45,13 +47,30 @@ $(TOP_ABSTRACT_DB):
 	cp $(BANK_RESULTS)/$(TOP_ABSTRACT_STAGE).odb $@
 	cp $(BANK_WORK)/outline.json $(TOP_ABSTRACT_WORK)/outline.json
 
-$(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT_DB) $(PBUF_FLOW)/scripts/top_abstract.tcl \
-                          $(PBUF_FLOW)/sdc/pbuf_bank_flow.sdc $(PBUF_FLOW)/sdc/pbuf_bank_interfaces.sdc
+STAMP_top_abstract = $(PBUF_FLOW)/scripts/top_abstract.tcl $(STAMP_bank_sdc)
+
+$(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT_DB) $(call stamp,top_abstract)
 	rm -f $(TOP_ABSTRACT_VIEWS)
 	$(TOP_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(TOP_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 	$(TOP_ABSTRACT_RUN) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
 	for view in $(TOP_ABSTRACT_VIEWS); do test -s $$view || exit 1; done
+
+# ====================================================================
+# Views that the top reads
+# ====================================================================
+
+# The top is built on the routed partition's views. TOP_VIEWS=placed
+# takes the snapshot views above instead, so that the top can be
+# synthesized and its constraints judged before the partition is routed.
+TOP_VIEWS ?= routed
+ifeq ($(TOP_VIEWS),placed)
+TOP_VIEW_DIR   := $(TOP_ABSTRACT_WORK)
+TOP_VIEW_FILES := $(TOP_ABSTRACT_VIEWS)
+else
+TOP_VIEW_DIR   := $(BANK_ABSTRACT)
+TOP_VIEW_FILES := $(BANK_VIEWS)
+endif
 
 # ====================================================================
 # pbuf_top
@@ -64,47 +83,84 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/pbuf_top/base
 TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
                WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
-               PBUF_ABSTRACT_DIR=$(TOP_ABSTRACT_WORK) \
+               PBUF_ABSTRACT_DIR=$(TOP_VIEW_DIR) \
                DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_ARGS)
 
 TOP_SYNTH     := $(TOP_RESULTS)/1_synth.odb
 TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.odb
 TOP_GP        := $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_PLACED    := $(TOP_RESULTS)/3_place.odb
+TOP_CTS       := $(TOP_RESULTS)/4_cts.odb
+TOP_ROUTED    := $(TOP_RESULTS)/5_route.odb
+TOP_GDS       := $(TOP_RESULTS)/6_final.gds
 
 top-sdc:       $(TOP_WORK)/pbuf_top_flow.sdc
 top-synth:     $(TOP_SYNTH)
 top-floorplan: $(TOP_FLOORPLAN)
 top-gp:        $(TOP_GP)
 top-place:     $(TOP_PLACED)
+top-cts:       $(TOP_CTS)
+top-route:     $(TOP_ROUTED)
+top-final:     $(TOP_GDS)
 
-$(TOP_WORK)/pbuf_top_flow.sdc: $(PBUF_FLOW)/sdc/pbuf_top_flow.sdc $(PBUF_FLOW)/sdc/pbuf_top_interfaces.sdc
+# The settings from the clock tree on are an input of the tree only.
+STAMP_top_sdc       = $(PBUF_FLOW)/sdc/pbuf_top_flow.sdc $(PBUF_FLOW)/sdc/pbuf_top_interfaces.sdc
+STAMP_top_synth     = $(wildcard $(PBUF_ROOT)/rtl/*.sv) $(TOP_CONFIG) $(PBUF_FLOW)/scripts/post_synth.tcl \
+                      $(FLOW_CHECKS)
+STAMP_top_outline   = $(PBUF_FLOW)/scripts/top_outline.py $(PBUF_FLOW)/scripts/outline.py
+STAMP_top_floorplan = $(wildcard $(PBUF_FLOW)/pbuf_top/*.tcl) $(PBUF_FLOW)/scripts/scan_swap.tcl
+STAMP_top_gp        = $(PBUF_FLOW)/scripts/top_post_global_place.tcl $(PBUF_FLOW)/scripts/top_scan_stitch.tcl
+STAMP_top_cts       = $(PBUF_FLOW)/pbuf_top/finish.mk $(PBUF_FLOW)/scripts/top_pre_cts.tcl \
+                      $(PBUF_FLOW)/scripts/top_post_cts.tcl
+
+$(TOP_WORK)/pbuf_top_flow.sdc: $(call stamp,top_sdc)
 	mkdir -p $(TOP_WORK)
-	cat $^ > $@
+	cat $(STAMP_top_sdc) > $@
 
-$(TOP_SYNTH): $(TOP_WORK)/pbuf_top_flow.sdc $(TOP_ABSTRACT_VIEWS) $(TOP_CONFIG) \
-              $(wildcard $(PBUF_ROOT)/rtl/*.sv) $(PBUF_FLOW)/scripts/post_synth.tcl $(FLOW_CHECKS)
-	$(TOP_ORFS) synth
+$(TOP_SYNTH): $(TOP_WORK)/pbuf_top_flow.sdc $(TOP_VIEW_FILES) $(call stamp,top_synth)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-# The die follows from the partition outline that the abstract was
+# The die follows from the partition outline that the views were
 # written from.
-$(TOP_WORK)/outline.mk: $(TOP_ABSTRACT_VIEWS) $(PBUF_FLOW)/scripts/top_outline.py $(PBUF_FLOW)/scripts/outline.py
-	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/top_outline.py --bank $(TOP_ABSTRACT_WORK)/outline.json \
-	  --lef $(TOP_ABSTRACT_WORK)/pbuf_bank.lef --out $(TOP_WORK)
+$(TOP_WORK)/outline.mk: $(TOP_VIEW_FILES) $(call stamp,top_outline)
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/top_outline.py --bank $(BANK_WORK)/outline.json \
+	  --lef $(TOP_VIEW_DIR)/pbuf_bank.lef --out $(TOP_WORK)
 
-$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_WORK)/outline.mk $(TOP_CONFIG) $(wildcard $(PBUF_FLOW)/pbuf_top/*.tcl) \
-                  $(PBUF_FLOW)/scripts/scan_swap.tcl $(FLOW_CHECKS)
+$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_WORK)/outline.mk $(call stamp,top_floorplan)
 	$(TOP_ORFS) do-floorplan
 
 # Ports are fixed in the floorplan, so the two steps that would place
 # them are copies.
-$(TOP_GP): $(TOP_FLOORPLAN) $(PBUF_FLOW)/scripts/top_post_global_place.tcl $(PBUF_FLOW)/scripts/top_scan_stitch.tcl
+$(TOP_GP): $(TOP_FLOORPLAN) $(call stamp,top_gp)
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_2_place_iop.odb
 	$(TOP_ORFS) do-3_3_place_gp
 
 $(TOP_PLACED): $(TOP_GP)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_CTS): $(TOP_PLACED) $(BANK_CLOCK_FINAL) $(call stamp,top_cts)
+	$(TOP_ORFS) do-cts
+
+$(TOP_ROUTED): $(TOP_CTS)
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route
+
+# The GDS takes in the partition's own GDS.
+$(TOP_GDS): $(TOP_ROUTED) $(BANK_GDS)
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
+	$(TOP_ORFS) do-gds
+
+# Clock insertion and skew by branch, the partitions' registers counted
+# from the partition's own report on its final database.
+TOP_CLOCK_STAGE ?= 4_cts
+top-clock-report:
+	test -s $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb
+	test -s $(BANK_REPORTS)/clock_6_final.rpt
+	rm -f $(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE) PBUF_CLOCK_STAGE=$(TOP_CLOCK_STAGE) \
+	  PBUF_PARTITION_CLOCK_REPORT=$(BANK_REPORTS)/clock_6_final.rpt
+	test -s $(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt
 
 top-report: $(TOP_PLACED)
 	rm -f $(TOP_REPORTS)/placed_timing.rpt

@@ -8,7 +8,7 @@ The clock tree step of pbuf_bank had stopped in hold repair with
 RSZ-0060 (``bank_cts_probe``). Before the fix, the tree builder was run
 again on the placed database at ``REQ_QUEUE_DEPTH`` 24 with the flow's
 options and no repair, and the clock arrivals were measured with
-``flow/scripts/bank_clock_report.tcl``. On this placement the gated
+``flow/scripts/clock_report.tcl``. On this placement the gated
 branches were no longer far behind the free one. The 140 ps seen in the
 probe came from the depth-16 placement with chains by location. Two
 causes remained.

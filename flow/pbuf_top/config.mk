@@ -76,7 +76,7 @@ export POST_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/scripts/top_post_global_place.tcl
 export PBUF_SCAN_CHAINS      = 8
 export PBUF_SCAN_FIRST_PORT  = 32
 
-# ---- Clock tree ------------------------------------------------------
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PBUF_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# ---- Clock tree, routing and GDS --------------------------------------
+# Kept apart, so that a change there reruns the flow from the clock tree
+# and not from synthesis.
+include $(PBUF_FLOW)/pbuf_top/finish.mk

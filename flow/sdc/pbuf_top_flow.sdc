@@ -29,6 +29,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 # The hold check of scan_en stays on the launch edge.
 set_multicycle_path 9 -hold -from [get_ports scan_en]
+# At the pclk registers the clk to pclk bound of one clk period would
+# take over from the multicycle, so scan_en gets its ten cycles there by
+# a bound of its own. Sign-off's shift mode times it in one 10 ns cycle.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # ---- Mode settings ---------------------------------------------------
 set clocks_asynchronous 1

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------
-# bank_clock_report.tcl
+# clock_report.tcl
 # Clock insertion delay and skew by branch
 # ----------------------------------------------------------------------
 
-# With BANK_CLOCK_STAGE set (4_cts or 6_final) the script opens that
+# With PBUF_CLOCK_STAGE set (4_cts or 6_final) the script opens that
 # stage. Without it, it reports on the design already loaded.
-if {[info exists ::env(BANK_CLOCK_STAGE)] && $::env(BANK_CLOCK_STAGE) ne ""} {
+if {[info exists ::env(PBUF_CLOCK_STAGE)] && $::env(PBUF_CLOCK_STAGE) ne ""} {
   source $::env(SCRIPTS_DIR)/load.tcl
-  set stage $::env(BANK_CLOCK_STAGE)
+  set stage $::env(PBUF_CLOCK_STAGE)
   load_design $stage.odb $stage.sdc
 } else {
   set stage current
@@ -16,7 +16,7 @@ if {[info exists ::env(BANK_CLOCK_STAGE)] && $::env(BANK_CLOCK_STAGE) ne ""} {
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} {
-  error "bank_clock_report: no net clk in the design"
+  error "clock_report: no net clk in the design"
 }
 
 # ---- Parasitics ------------------------------------------------------
@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 if {[$clock_net getWire] ne "NULL"} {
   set spef [file join $::env(RESULTS_DIR) $stage.spef]
   if {![file exists $spef]} {
-    error "bank_clock_report: routed stage $stage has no $spef"
+    error "clock_report: routed stage $stage has no $spef"
   }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -65,8 +65,9 @@ proc walk_clock {net branch depth} {
     set master [get_property $cell ref_name]
     set db_inst [sta::sta_to_db_inst $cell]
     if {[[$db_inst getMaster] isBlock]} {
-      dict lappend sinks macros $pin
-      dict lappend depths macros $depth
+      set group [expr {$master eq "pbuf_bank" ? "partitions" : "macros"}]
+      dict lappend sinks $group $pin
+      dict lappend depths $group $depth
     } elseif {[string match ICG* $master]} {
       incr gates
       dict lappend sinks "$branch, gate cells" $pin
@@ -90,29 +91,37 @@ proc walk_clock {net branch depth} {
 }
 
 walk_clock [get_nets clk] free 0
+# The APB clock has its own tree at the top, reported apart from clk.
+if {[$block findNet pclk] ne "NULL"} {
+  walk_clock [get_nets pclk] pclk 0
+}
 
 # ---- Counts ----------------------------------------------------------
 set macro_count 0
 set register_count 0
 dict for {group pins} $sinks {
-  if {$group eq "macros"} {
-    set macro_count [llength $pins]
+  if {$group in {macros partitions}} {
+    incr macro_count [llength $pins]
   } elseif {![string match "*gate cells" $group]} {
     incr register_count [llength $pins]
   }
 }
 set expected_macros 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    incr expected_macros
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {clk wclk rclk} {
+    set clock_pin [$inst findITerm $pin_name]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      incr expected_macros
+    }
   }
 }
 if {$macro_count != $expected_macros} {
-  error "bank_clock_report: $macro_count of $expected_macros macro clock pins reached from clk"
+  error "clock_report: $macro_count of $expected_macros macro clock pins reached from clk"
 }
 set register_pins [llength [all_registers -clock_pins]]
 if {$register_count + $gates + $macro_count < $register_pins} {
-  error "bank_clock_report: [expr {$register_count + $gates + $macro_count}] sinks reached, $register_pins clock pins in the design"
+  error "clock_report: [expr {$register_count + $gates + $macro_count}] sinks reached, $register_pins clock pins in the design"
 }
 
 # ---- Arrivals --------------------------------------------------------
@@ -121,7 +130,7 @@ if {$register_count + $gates + $macro_count < $register_pins} {
 # slow corner.
 set report [file join $::env(REPORTS_DIR) clock_$stage.rpt]
 set out [open $report w]
-puts $out "Clock tree of pbuf_bank, stage $stage, $parasitics"
+puts $out "Clock tree of [$block getName], stage $stage, $parasitics"
 puts $out [format "%-24s %6d" "macros" $macro_count]
 puts $out [format "%-24s %6d" "registers and latches" $register_count]
 puts $out [format "%-24s %6d" "clock gates" $gates]
@@ -151,9 +160,36 @@ foreach group [lsort [dict keys $sinks]] {
     puts $out [format "%-30s %6d %6s  %-6s %8.1f %8.1f %8.1f %8s" \
       $group [llength $pins] $depth $corner [lindex $values 0] $mean [lindex $values end] \
       [expr {$corner eq "slow" ? [format %.1f $slew] : ""}]]
-    if {$group ne "macros" && ![string match "*gate cells" $group]} {
+    if {$group ni {macros partitions pclk} && ![string match "*gate cells" $group]} {
       dict lappend register_arrivals $corner {*}$values
     }
+  }
+}
+
+# ---- Partition registers ---------------------------------------------
+# A partition's registers are clocked at its clk pin plus its own
+# insertion delay, which the partition's clock report gives at each
+# corner. Their range is added to the pin arrivals and counted with the
+# top's registers.
+if {[dict exists $sinks partitions]} {
+  set partition_report $::env(PBUF_PARTITION_CLOCK_REPORT)
+  set handle [open $partition_report]
+  set partition_text [read $handle]
+  close $handle
+  foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+    if {![regexp "$corner +registers: insertion mean +(\\S+) ps, min +(\\S+), max +(\\S+)," \
+            $partition_text -> inner_mean inner_min inner_max]} {
+      error "clock_report: no $corner register line in $partition_report"
+    }
+    set values {}
+    foreach pin [dict get $sinks partitions] {
+      set pin_arrival [get_property $pin $property]
+      lappend values [expr {$pin_arrival + $inner_min}] [expr {$pin_arrival + $inner_max}]
+    }
+    set values [lsort -real $values]
+    puts $out [format "%-30s %6s %6s  %-6s %8.1f %8s %8.1f" \
+      "partition registers" "" "" $corner [lindex $values 0] "" [lindex $values end]]
+    dict lappend register_arrivals $corner {*}$values
   }
 }
 
