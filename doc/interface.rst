@@ -418,6 +418,8 @@ Register accesses follow these rules.
   table, unaligned offsets included, gives ``pslverr`` at 1, and a read of it
   returns 0.
 * A write to a read-only register is ignored, with ``pslverr`` at 0.
+* Write data bits outside a register's fields are ignored, and such bits
+  read as 0.
 * A read of ``MBIST_CTRL`` returns 0, with ``pslverr`` at 0.
 * A refused start gives ``pslverr`` at 0.
 * ``OCCUPANCY`` includes a page that the writer has taken and not yet

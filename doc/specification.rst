@@ -1317,9 +1317,14 @@ because a change of ``scan_en`` between shift and capture comes at least ten
 ``clk`` cycles ahead of the edge that must see it (Apricot-PBUF Interface
 Specification, section 2.4). Timed in one cycle, its tree of about 7,000 pins failed by
 160 ps and drove the repair (flow run ``pbuf_top_place_1``, flow WNS
--160.0 ps and TNS -308,949 ps before, 0 and 0 after). The sign-off modes fix
-``scan_en`` by case analysis instead, because it is constant within each of
-them, so the multicycle path never reaches sign-off.
+-160.0 ps and TNS -308,949 ps before, 0 and 0 after). At the pclk registers
+the clk to pclk bound of one period takes precedence over a multicycle path,
+so the same file bounds ``scan_en`` to those registers at 10 ns, which is
+the multicycle's ten cycles (flow run ``pbuf_top_cts_1``, where the tree's
+repair stopped at -257 ps on them without it). The sign-off modes fix
+``scan_en`` by case analysis in ``func`` and ``mbist``, and ``shift`` times
+its paths in one 10 ns cycle with no exception, so neither the multicycle
+path nor the bound reaches sign-off.
 
 13.4 Cells
 ----------

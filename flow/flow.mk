@@ -120,6 +120,14 @@ bank-clock-report:
 	  RUN_LOG_NAME_STEM=clock_$(BANK_CLOCK_STAGE) PBUF_CLOCK_STAGE=$(BANK_CLOCK_STAGE)
 	test -s $(BANK_REPORTS)/clock_$(BANK_CLOCK_STAGE).rpt
 
+# The top's GDS merge takes the partition's GDS with empty standard cells.
+STAMP_bank_merge_gds = $(PBUF_FLOW)/scripts/bank_merge_gds.py
+BANK_MERGE_GDS      := $(BANK_ABSTRACT)/pbuf_bank_merge.gds
+$(BANK_MERGE_GDS): $(BANK_GDS) $(call stamp,bank_merge_gds)
+	mkdir -p $(BANK_ABSTRACT)
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/bank_merge_gds.py --gds $(BANK_GDS) \
+	  --library '$(FLOW_HOME)/platforms/asap7/gds/*.gds' --out $@
+
 # The top's tree reads the partition's insertion delay from this report.
 BANK_CLOCK_FINAL := $(BANK_REPORTS)/clock_6_final.rpt
 $(BANK_CLOCK_FINAL): $(BANK_GDS)

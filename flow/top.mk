@@ -111,7 +111,7 @@ STAMP_top_outline   = $(PBUF_FLOW)/scripts/top_outline.py $(PBUF_FLOW)/scripts/o
 STAMP_top_floorplan = $(wildcard $(PBUF_FLOW)/pbuf_top/*.tcl) $(PBUF_FLOW)/scripts/scan_swap.tcl
 STAMP_top_gp        = $(PBUF_FLOW)/scripts/top_post_global_place.tcl $(PBUF_FLOW)/scripts/top_scan_stitch.tcl
 STAMP_top_cts       = $(PBUF_FLOW)/pbuf_top/finish.mk $(PBUF_FLOW)/scripts/top_pre_cts.tcl \
-                      $(PBUF_FLOW)/scripts/top_post_cts.tcl
+                      $(PBUF_FLOW)/scripts/top_post_cts.tcl $(PBUF_FLOW)/scripts/top_margins.tcl
 
 $(TOP_WORK)/pbuf_top_flow.sdc: $(call stamp,top_sdc)
 	mkdir -p $(TOP_WORK)
@@ -146,7 +146,8 @@ $(TOP_ROUTED): $(TOP_CTS)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 
 # The GDS takes in the partition's own GDS.
-$(TOP_GDS): $(TOP_ROUTED) $(BANK_GDS)
+STAMP_top_final = $(PBUF_FLOW)/pbuf_top/final.mk
+$(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,top_final)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
 	$(TOP_ORFS) do-gds
 

@@ -76,7 +76,8 @@ export POST_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/scripts/top_post_global_place.tcl
 export PBUF_SCAN_CHAINS      = 8
 export PBUF_SCAN_FIRST_PORT  = 32
 
-# ---- Clock tree, routing and GDS --------------------------------------
-# Kept apart, so that a change there reruns the flow from the clock tree
-# and not from synthesis.
+# ---- Clock tree, routing, final report and GDS ------------------------
+# Kept apart, so that a change there reruns the flow from the stage that
+# reads it and not from synthesis.
 include $(PBUF_FLOW)/pbuf_top/finish.mk
+include $(PBUF_FLOW)/pbuf_top/final.mk

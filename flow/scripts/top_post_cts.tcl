@@ -185,19 +185,55 @@ if {$hung != 12} {
   error "top_post_cts: $hung RAM clock pins hung on the tree, expected 12"
 }
 
-# ---- Scan outputs ----------------------------------------------------
-# The top chains are stitched after the port buffers were placed, so each
-# top scan_out is driven straight from its last flop. Each gets a buffer
-# at its pin. The partitions' scan_out pins have their own buffers.
+# ---- Scan ports ------------------------------------------------------
+# The top chains are stitched after the port buffers were placed, so a
+# top scan_in can drive its first flop straight, and each top scan_out is
+# driven from its last flop. Each gets a buffer at its pin, as every
+# other port has. The partitions' scan ports have their own buffers.
 set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set first_port $::env(PBUF_SCAN_FIRST_PORT)
 set buffered 0
 for {set chain 0} {$chain < $::env(PBUF_SCAN_CHAINS)} {incr chain} {
-  set port [$block findBTerm "scan_out\[[expr {$first_port + $chain}]\]"]
+  set index [expr {$first_port + $chain}]
+
+  # scan_in: the buffer takes over every load of the port
+  set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "top_post_cts: scan_out\[[expr {$first_port + $chain}]\] is missing or open"
+    error "top_post_cts: scan_in\[$index\] is missing or open"
   }
   set net [$port getNet]
+  set loads [$net getITerms]
+  set unbuffered 0
+  foreach load $loads {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    set box [$port getBBox]
+    set buffer [odb::dbInst_create $block $port_master scan_in_${chain}_buffer]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    set load_net [odb::dbNet_create $block scan_in_$chain]
+    foreach load $loads {
+      $load disconnect
+      $load connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    incr buffered
+  }
+
+  # scan_out: the flop's net may carry the port's name, which the
+  # netlist would then give to both nets, so it is renamed first.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "top_post_cts: scan_out\[$index\] is missing or open"
+  }
+  set net [$port getNet]
+  if {[$net getName] eq [$port getName]} {
+    $net rename "scan_out_${chain}_chain"
+  }
   set box [$port getBBox]
   $port disconnect
   set port_net [add_buffer $block $port_master scan_out_$chain \
@@ -205,7 +241,7 @@ for {set chain 0} {$chain < $::env(PBUF_SCAN_CHAINS)} {incr chain} {
   $port connect $port_net
   incr buffered
 }
-puts "top_post_cts: $buffered scan_out ports buffered"
+puts "top_post_cts: $buffered scan ports buffered"
 
 global_connect
 detailed_placement

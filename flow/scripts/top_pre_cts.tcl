@@ -3,6 +3,8 @@
 # Top clock wire estimate and RAM clock pins
 # ----------------------------------------------------------------------
 
+source $::env(PBUF_FLOW)/scripts/top_margins.tcl
+
 # ---- Clock wire estimate ---------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, against 19 on M5.
 set_wire_rc -clock -layer M5
