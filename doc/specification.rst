@@ -1242,10 +1242,10 @@ Outside driver and load ``BUFx4_ASAP7_75t_R``, 10 fF
 Vt mix                  SLVT at most 28% of the cells of each level
 ======================= ===============================================
 
-Timing is signed off flat across both levels with extracted parasitics, in
-all three modes. The placed figures of sections 11.2 and 11.3 use ideal
-clocks and estimated parasitics, and timing after the clock tree has not
-yet been measured (section 16.4).
+Timing is signed off at each level and checked flat across both levels
+with extracted parasitics, in all three modes (``make flat-timing``). The
+placed figures of sections 11.2 and 11.3 use ideal clocks and estimated
+parasitics. The routed figures are in sections 16.4 and 16.6.
 
 13.3 Constraints
 ----------------
@@ -1673,18 +1673,79 @@ Router violations, DRC, LVS     0, clean, clean
 The RAM timing, power and drop rest on the typical-only RAM model and are
 estimates.
 
-16.5 Not yet measured
+16.5 RTL freeze
+---------------
+
+The RTL is frozen at commit a266a46, the commit that set
+``REQ_QUEUE_DEPTH`` to 24. Every layout and sign-off run in this document
+was built from it. From here on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit, and ``make signoff``
+rebuilds every level from a clean checkout to GDS, runs ``signoff`` on both
+levels and then the project's own checks.
+
+The outline follows from the measured standard-cell area of the partition,
+as given in the following table (section 11.2 gives the rules, flow run
+``bank_place_24`` the figures). The limits can fix this outline.
+
+================================== =================================================
+Item                               Value
+================================== =================================================
+Partition standard-cell area       2,393.1 um2 at floorplan (2,102.8 synthesized,
+                                   238.8 scan swap, 51.6 taps), 2,579.5 um2 routed
+Partition core less macros, halos  4,318.9 um2
+Partition utilization              55.4% at floorplan, 55.7% placed (target 56%)
+Partition outline                  94.014 x 120.420 um
+Channel between partitions         9.666 um
+Die outline (2:1)                  197.694 x 395.820 um
+================================== =================================================
+
+16.6 Top sign-off
+-----------------
+
+The top was routed with the four partition copies and streamed to GDS
+(flow runs ``pbuf_top_cts_1``, ``pbuf_top_route_1`` and
+``pbuf_top_route_2``). The partition and RAM clock pins are taken off the
+tree before it is built. Each partition pin is then fed by a buffer beside
+it from the register tree net whose arrival comes nearest to the mean top
+register arrival less the partition's own insertion delay, and each RAM
+from the nearest clock-gate tree net. The top merges a copy of the
+partition's GDS whose standard cells are left empty, because the merge
+would otherwise draw them twice. The main figures of its whole ``signoff``
+run are given in the following table.
+
+=============================== ======================================
+Figure                          Value
+=============================== ======================================
+Setup slack, worst mode, slow   +1.2 ps
+Hold slack, worst mode, fast    -3.5 ps (2 scan-hop endpoints)
+Clock latency, skew, slow       381 ps, 80 ps
+Cell area, placed cells         7,210.6 um2, 52,424
+Power, workload run             284.6 mW, 4 x 54.4 mW of it partitions
+Static IR drop                  4.59% VDD, 4.44% VSS (limit 2.5%)
+Router violations, DRC, LVS     0, clean, clean
+Failed checks                   rtl, ir, slack, electrical, constrained
+=============================== ======================================
+
+Each failed check stands in ``signoff/pending`` with its figure and cause.
+The summed drop of both levels is 4.81% on VDD and 4.66% on VSS against 3%
+(``make slice-check``). The SLVT share is 6.98% in the partition, 8.88% in
+the top and 7.80% over the slice. The scan shift simulation flushed all 40
+chains of the routed netlists in 1,132 cycles.
+
+16.7 Not yet measured
 ---------------------
 
-The items in the following table have not yet been run or measured.
+The items in the following table are open.
 
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-Top clock tree and routing       Not run. The top is placed (flow run ``pbuf_top_place_2``).
-Top sign-off                     Not run, so the top's timing after the tree, IR drop, DRC and LVS
-                                 are not measured
-Flat timing                      Not run across the two levels
-Summed IR drop                   Not computed, since the top's drop is not measured
+Top static drop                  Needs a denser M7 to M9 grid and a new top floorplan. Bumps at 28 um
+                                 instead of 40 um lowered it only to 4.0%.
+rtl comparison of the top        4 scheduler registers read as different and 560 unmatched, not yet
+                                 analysed. equiv against synthesis and gate simulation pass.
+ECO stage on the routed top      Not written. It must mend 2 hold endpoints (-3.5 ps) and 12 slew
+                                 misses (worst 350 ps against 320 ps).
+``scan_out[35]`` timing          Driven by a pclk flop and timed against clk with hold cut
 Floorplan check of the top       Not run in CI
 ================================ ====================================================================

@@ -171,6 +171,31 @@ is after its repair stopped.
      - 0
      - 2,579.5
 
+   * - `pbuf_top_cts_1`_
+     - clock tree, partitions and RAMs hung beside their pins
+     - +1.1
+     - 0.0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+   * - `pbuf_top_route_1`_
+     - GDS, sign-off failed 9 checks
+     - -12.0
+     - -13.7
+     - -9.5
+     - 0
+     - 11
+     - 7,209.3
+   * - `pbuf_top_route_2`_
+     - GDS, sign-off failed 5 checks, listed as pending
+     - +1.2
+     - 0.0
+     - -3.5
+     - 0
+     - 0
+     - 7,210.6
+
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
 .. _bank_place_1: bank_place_1.rst
@@ -185,3 +210,6 @@ is after its repair stopped.
 .. _pbuf_top_place_2: pbuf_top_place_2.rst
 .. _bank_cts_1: bank_cts_1.rst
 .. _bank_route_1: bank_route_1.rst
+.. _pbuf_top_cts_1: pbuf_top_cts_1.rst
+.. _pbuf_top_route_1: pbuf_top_route_1.rst
+.. _pbuf_top_route_2: pbuf_top_route_2.rst
