@@ -1116,7 +1116,7 @@ Top       M5, M6 0.12 and 0.288 at 5.4   Straps in the top region
 Top       M5     0.12 at 2.7             Straps over each top RAM, tied to M4 and M6
 Top       M7     0.544 at 10.8           Straps over the die, tied down to the partitions' M6
                                          pins
-Top       M8, M9 1.6 at 21.6             Straps over the die, with the supply pins on M9
+Top       M8, M9 1.6 at 7.2              Straps over the die, with the supply pins on M9
 ========= ====== ======================= =======================================================
 
 The M5 straps of the partition are 1.35 um apart to keep each rail within

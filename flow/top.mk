@@ -7,11 +7,11 @@
 # and BANK_RESULTS it uses.
 
 # Top runs are pinned to four threads, because the placer's results
-# follow the thread count. Routing is pinned to eight.
+# follow the thread count. Routing is pinned to twelve.
 TOP_CORES       := 4
-TOP_ROUTE_CORES := 8
+TOP_ROUTE_CORES := 12
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final \
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco \
         top-clock-report top-report top-paths top-clean
 
 # ====================================================================
@@ -150,6 +150,23 @@ STAMP_top_final = $(PBUF_FLOW)/pbuf_top/final.mk
 $(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,top_final)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
 	$(TOP_ORFS) do-gds
+
+# The last hold and slew misses are mended on the routed database, timed
+# with its extracted parasitics, in a flow variant of its own. The final
+# report and GDS of that variant are the hand-off.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco
+TOP_ECO_GDS     := $(TOP_ECO_RESULTS)/6_final.gds
+TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES)
+STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/pbuf_top/eco.mk
+
+top-eco: $(TOP_ECO_GDS)
+
+$(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,top_eco)
+	rm -rf $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  PBUF_ECO_SOURCE=$(TOP_RESULTS)
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+	$(TOP_ECO_ORFS) do-gds
 
 # Clock insertion and skew by branch, the partitions' registers counted
 # from the partition's own report on its final database.

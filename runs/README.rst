@@ -195,6 +195,14 @@ is after its repair stopped.
      - 0
      - 0
      - 7,210.6
+   * - `pbuf_top_fixes_1`_
+     - rtl and ECO trials, fixes not yet routed at the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -213,3 +221,4 @@ is after its repair stopped.
 .. _pbuf_top_cts_1: pbuf_top_cts_1.rst
 .. _pbuf_top_route_1: pbuf_top_route_1.rst
 .. _pbuf_top_route_2: pbuf_top_route_2.rst
+.. _pbuf_top_fixes_1: pbuf_top_fixes_1.rst

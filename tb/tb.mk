@@ -19,12 +19,14 @@ TOP_REPORTS  ?= $(PBUF_ROOT)/build/flow/pbuf_top/reports/asap7/pbuf_top/base
 # Settings
 # ====================================================================
 
-# SCAN_STAGE=6_final checks the routed databases for hand-off.
+# SCAN_STAGE=6_final checks the routed databases for hand-off, and
+# SCAN_TOP_RESULTS then names the top's ECO variant.
 SCAN_STAGE    ?= 3_place
 SCAN_WORK     := $(PBUF_ROOT)/build/scan
 SCAN_CASES    := $(SCAN_WORK)/cases
 SCAN_BANK_DB  := $(BANK_RESULTS)/$(SCAN_STAGE).odb
-SCAN_TOP_DB   := $(TOP_RESULTS)/$(SCAN_STAGE).odb
+SCAN_TOP_RESULTS ?= $(TOP_RESULTS)
+SCAN_TOP_DB   := $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb
 SCAN_TIMEOUT  := timeout 900
 
 CHAIN_REPORT  := openroad -python -no_splash -exit $(PBUF_ROOT)/flow/scripts/chain_report.py

@@ -16,6 +16,10 @@ PBUF_ROOT := $(abspath $(PBUF_FLOW)/..)
 export VERILOG_FILES      = $(PBUF_ROOT)/rtl/pbuf_pkg.sv \
                             $(filter-out %/pbuf_pkg.sv,$(sort $(wildcard $(PBUF_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers with their own names. Inferred as
+# memories, the crossbar's queue counts were widened into two words, and
+# their flops no longer matched the RTL's in the rtl check.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export SYNTH_BLACKBOXES   = pbuf_bank
 export SDC_FILE           = $(WORK_HOME)/pbuf_top_flow.sdc
 export PBUF_FLOW_SDC      = $(SDC_FILE)

@@ -15,3 +15,6 @@ export GND_NETS_VOLTAGES =
 # standard cell twice.
 export ADDITIONAL_GDS  = $(PBUF_ROOT)/build/flow/pbuf_bank/abstract/pbuf_bank_merge.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# ---- ECO -------------------------------------------------------------
+include $(PBUF_FLOW)/pbuf_top/eco.mk

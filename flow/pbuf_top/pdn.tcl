@@ -18,8 +18,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpi
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0 -extend_to_boundary
+# M8 and M9 carry the bump current across the die at 0.4 ohm/sq, so
+# each rail takes a 1.6 um strap every 7.2 um on both layers. Straps over
+# 1 um wide need 1 um of spacing on long parallel runs.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 7.2  -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 7.2  -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -41,27 +41,34 @@ for net_name in straps:
 
 # ---- Bumps -----------------------------------------------------------
 # VDD and VSS bumps alternate on a checkerboard, so each rail has its own
-# square array at the pitch. A bump joins the strap of its net nearest to
-# its centre, at points along the strap under the pad.
+# square array at the pitch. A bump joins every strap of its net whose
+# centre lies under the pad, or the nearest one where none does, at points
+# along the strap under the pad.
 def bump_points(net_name, x_offset, y_offset):
     points = []
+    bumps = 0
     x = x_offset
     while x < die_width:
         y = y_offset
         while y < die_height:
-            strap = min(straps[net_name], key=lambda entry: abs(entry[0] - x))
-            for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
-                point_y = min(max(y + step * arguments.pad, strap[1] + 1.0), strap[2] - 1.0)
-                points.append((strap[0], point_y))
+            under = [entry for entry in straps[net_name] if abs(entry[0] - x) <= arguments.pad / 2
+                     and entry[1] < y < entry[2]]
+            if not under:
+                under = [min(straps[net_name], key=lambda entry: abs(entry[0] - x))]
+            for strap in under:
+                for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
+                    point_y = min(max(y + step * arguments.pad, strap[1] + 1.0), strap[2] - 1.0)
+                    points.append((strap[0], point_y))
+            bumps += 1
             y += arguments.pitch
         x += arguments.pitch
-    return points
+    return bumps, points
 
 half = arguments.pitch / 2
 sources = {"VDD": bump_points("VDD", half / 2, half / 2),
            "VSS": bump_points("VSS", half / 2 + half, half / 2 + half)}
 
-for net_name, points in sources.items():
+for net_name, (bumps, points) in sources.items():
     entries = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
     print(f"sources.{net_name} = [{entries}]")
-    print(f"# {net_name}: {len(points) // 5} bumps, {len(points)} points")
+    print(f"# {net_name}: {bumps} bumps, {len(points)} points")

@@ -86,11 +86,31 @@ set_output_delay {*}$apb -min 0    $apb_out
 
 # South edge, scan
 set scan_in  [get_ports {scan_in[*] scan_en test_mode}]
-set scan_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$core -max $scan_port_delay $scan_in
 set_input_delay  {*}$core -min 0                $scan_in
-set_output_delay {*}$core -max $scan_port_delay $scan_out
-set_output_delay {*}$core -min 0                $scan_out
+
+# The top chain that holds the pclk flops ends on one of them, so its
+# scan output is timed against pclk. The chain is known only once it is
+# stitched, so the port is found by the clock of its launching flop.
+set scan_out_core {}
+set scan_out_apb  {}
+foreach port [get_ports {scan_out[*]}] {
+  set launch core
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "pclk"} { set launch apb }
+    }
+  }
+  lappend scan_out_$launch $port
+}
+if {[llength $scan_out_core]} {
+  set_output_delay {*}$core -max $scan_port_delay $scan_out_core
+  set_output_delay {*}$core -min 0                $scan_out_core
+}
+if {[llength $scan_out_apb]} {
+  set_output_delay {*}$apb -max $scan_port_delay $scan_out_apb
+  set_output_delay {*}$apb -min 0                $scan_out_apb
+}
 
 # ---- Resets ----------------------------------------------------------
 # rst_n and presetn are asynchronous. Each gets a zero input delay, so

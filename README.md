@@ -64,9 +64,14 @@ CI on every landing; the flow figures come from the same RTL.
 | Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles | `make SCAN_STAGE=6_final scan-sim-slice` |
 
 The misses of the top and the slice stand in `signoff/pending`, one row
-each with its figure and cause; `tb/pending` holds no rows. What stays open
-is those misses, an ECO stage on the routed top for the last hold and slew
-misses, and a denser M7 to M9 grid for the drop. The mutants that survive,
+each with its figure and cause; `tb/pending` holds no rows. Fixes for four
+of them have landed but no top has been routed with them yet
+(runs/pbuf_top_fixes_1.rst): synthesis keeps unpacked arrays as registers,
+which makes the rtl check pass on the synthesized top; an ECO stage
+(`make top-eco`) repairs hold and slew on the routed top and is what
+sign-off now reads; each scan output is timed against the clock of its
+launching flop; and the M8 and M9 straps are three times as dense. The
+figures in the table above are still those of the last routed top. The mutants that survive,
 and why, are listed in the specification's section on verification results.
 
 Tools
@@ -91,7 +96,8 @@ coverage and mutants at both levels, the partition flow through placement
 with its checks (each of which is seen to fail on a bad input in
 `tests/cases/`), and `signoff run --early` on both levels. Other targets are
 listed by `make help`. `make signoff` rebuilds both levels to GDS, runs
-`signoff` on each and then the project's own checks (chain reports, the
+`signoff` on each, with the top taken through its ECO stage, and then
+the project's own checks (chain reports, the
 scan shift simulation of the routed netlists, flat timing and the slice
 checks). `build/` is a link to a folder under `/var/cache`
 made by hand; `make` rebuilds every result from the committed files.
