@@ -25,6 +25,7 @@ help:
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
+	@echo "make top-check    placed pbuf_top held to its floorplan and scan targets"
 	@echo "make pictures     routed layout pictures of both levels"
 	@echo "make signoff      both levels to GDS, signoff on each, flat timing and the slice checks"
 	@echo "make chain-report scan chains of the placed partition (tb/tb.mk has the scan and reset checks)"
@@ -97,6 +98,7 @@ SIGNOFF_OUT := build/signoff
 signoff: bank-abstract top-eco
 	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_bank
 	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_top
+	$(MAKE) top-check top-check-tests
 	$(MAKE) SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) chain-report chain-report-top scan-sim-slice
 	$(MAKE) flat-timing flat-check-tests slice-check
 

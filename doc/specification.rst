@@ -1582,8 +1582,13 @@ the placed partition in CI to its floorplan and scan targets. It checks the
 outline, the utilization at floorplan and placed, the macro keep-outs, pin
 side and layers, the supply pins, the macro slots and orientation, the slice
 pairs facing each other, the scan flops and chains, and the routing and
-supply layers. All 13 checks passed in the flow run ``bank_place_24``. CI
-does not run it on the placed top.
+supply layers. All 13 checks passed in the flow run ``bank_place_24``. On
+the placed top (``make top-check``, run by ``make signoff`` but not by CI,
+which does not place the top) it checks the outline, the macro keep-outs,
+the pin sides, the four partitions on their slots, the channel between
+them, the top macros fixed in the top region, the scan flops and chains,
+and the routing and supply layers; ``make top-check-tests`` sees it fail on
+a partition moved 2 um off its slot and on a top RAM left unfixed.
 
 16.3 Mutants and coverage
 -------------------------

@@ -12,7 +12,7 @@ TOP_CORES       := 4
 TOP_ROUTE_CORES := 12
 
 .PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco \
-        top-clock-report top-report top-paths top-clean
+        top-clock-report top-check top-check-tests top-report top-paths top-clean
 
 # ====================================================================
 # Partition abstract
@@ -179,6 +179,14 @@ top-clock-report:
 	  RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE) PBUF_CLOCK_STAGE=$(TOP_CLOCK_STAGE) \
 	  PBUF_PARTITION_CLOCK_REPORT=$(BANK_REPORTS)/clock_6_final.rpt
 	test -s $(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt
+
+# The placed top held to its floorplan and scan targets, and the same
+# check seen to fail on damaged copies of that database.
+top-check: $(TOP_PLACED)
+	openroad -python -exit $(PBUF_FLOW)/check_floorplan.py top $(TOP_PLACED) $(TOP_WORK)
+
+top-check-tests: $(TOP_PLACED)
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/check_tests.py $(TOP_RESULTS) $(TOP_WORK) top
 
 top-report: $(TOP_PLACED)
 	rm -f $(TOP_REPORTS)/placed_timing.rpt

@@ -4,8 +4,9 @@
 # Flow checks run on clean and damaged inputs
 # ----------------------------------------------------------------------
 
-# Usage: check_tests.py RESULTS WORK, where RESULTS holds the run's
-# databases and WORK its outline files.
+# Usage: check_tests.py RESULTS WORK [LEVEL], where RESULTS holds the
+# run's databases, WORK its outline files and LEVEL is bank (the default)
+# or top. The top has only the floorplan check and its cases.
 
 import glob
 import os
@@ -60,7 +61,7 @@ def constraint_check(database, case, env):
     return run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(SCRIPTS, "check_constraints.tcl")], env)
 
 
-def floorplan_check(results, case, env, scratch, work):
+def floorplan_check(results, case, env, scratch, work, level):
     damaged = os.path.join(scratch, "damaged")
     os.makedirs(damaged, exist_ok=True)
     shutil.copy(os.path.join(results, "2_floorplan.odb"), damaged)
@@ -74,13 +75,14 @@ def floorplan_check(results, case, env, scratch, work):
             return code, output
         database = os.path.join(damaged, "3_place.odb")
     return run(["openroad", "-python", "-exit", os.path.join(ROOT, "flow", "check_floorplan.py"),
-                "bank", database, work], env)
+                level, database, work], env)
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_tests.py RESULTS WORK")
-    results, work = (os.path.abspath(path) for path in sys.argv[1:])
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["bank"], ["top"]):
+        sys.exit("usage: check_tests.py RESULTS WORK [bank|top]")
+    results, work = (os.path.abspath(path) for path in sys.argv[1:3])
+    level = sys.argv[3] if len(sys.argv) == 4 else "bank"
     env = environment(work)
     placed = os.path.join(results, "3_place.odb")
 
@@ -94,18 +96,24 @@ def main():
         ("pin on the wrong edge", "floorplan", "bank_pin_north.tcl", "FAIL pin side"),
         ("broken scan chain", "floorplan", "bank_chain_break.tcl", "FAIL scan chains"),
     ]
+    clean = ("constraints", "check_macros.tcl", "check_supply.tcl", "floorplan")
+    if level == "top":
+        cases = [
+            ("partition off its slot", "floorplan", "top_partition_moved.tcl", "FAIL partition placement"),
+            ("top macro left unfixed", "floorplan", "top_macro_unfixed.tcl", "FAIL top macros in the top region"),
+        ]
+        clean = ("floorplan",)
 
     passed = failed = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for name, check, case, expected in [(None, c, None, None) for c in
-                                            ("constraints", "check_macros.tcl", "check_supply.tcl", "floorplan")] + cases:
+        for name, check, case, expected in [(None, c, None, None) for c in clean] + cases:
             bad = os.path.join(CASES, case) if case else None
             if bad and not os.path.isfile(bad):
                 code, output = None, f"missing case {bad}"
             elif check == "constraints":
                 code, output = constraint_check(placed, bad, env)
             elif check == "floorplan":
-                code, output = floorplan_check(results, bad, env, scratch, work)
+                code, output = floorplan_check(results, bad, env, scratch, work, level)
             else:
                 code, output = tcl_check(placed, bad, check, env, scratch)
 
