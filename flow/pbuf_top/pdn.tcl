@@ -40,9 +40,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ---- Top RAMs --------------------------------------------------------
 # The RAMs carry their supplies on M4 across the whole macro, so M5
-# straps are laid over each one and tied down to M4 and up to M6.
+# straps are laid over each one and tied down to M4 and up to M6. In
+# sign-off's drop, a RAM's current enters at one node of one M4 pin, so
+# the straps repeat every 1.08 um: at 2.7 um the span-log RAMs dropped
+# 2.81% on the routed top, and 2.03% with only this grid rebuilt at
+# 1.08 um on the same database.
 define_pdn_grid -name rams -voltage_domains CORE -macro \
   -cells {fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}

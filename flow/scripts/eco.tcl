@@ -71,6 +71,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(PBUF_ECO_SLEW_MARGIN) -cap_margin $::env(PBUF_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(PBUF_ECO_SETUP_MARGIN) -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(PBUF_ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 5 -verbose
 
@@ -122,8 +123,65 @@ utl::info FLW 820 "ECO changed $changed_cells cells and [dict size $changed_nets
 global_route -end_incremental
 
 # ---- Routing ---------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $results/eco_maze.log -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched cell whose
+# access is blocked by the kept wires of its neighbours. The wires of
+# every net on cells within PBUF_ECO_RIP_REACH um of each such pin are
+# then taken out too, and the router runs again, at most four times.
+proc eco_rip_around {block pins reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($reach * $dbu)}]
+  set boxes {}
+  foreach pin $pins {
+    set name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 823 "ECO: no instance for the pin $pin"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] \
+                        [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 822 "ECO took the wires off [dict size $nets] nets around [llength $pins] pins without access"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $results/eco_maze.log -droute_end_iter 64 -verbose 1]
+for {set round 1} {1} {incr round} {
+  set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  set pins [lmap {match pin} $pins {set pin}]
+  if {$message ne "DRT-1231" || $pins eq {} || $round >= 4} {
+    error "eco: detailed_route stopped in round $round: $message"
+  }
+  eco_rip_around $block $pins $::env(PBUF_ECO_RIP_REACH)
+}
+unset -nocomplain route_log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
