@@ -1113,7 +1113,7 @@ Partition M5     0.12 at 2.7             Straps over each RAM, tied down to its 
                                          to M6
 Top       M1, M2 0.018 at 0.54           Rails in the top region
 Top       M5, M6 0.12 and 0.288 at 5.4   Straps in the top region
-Top       M5     0.12 at 2.7             Straps over each top RAM, tied to M4 and M6
+Top       M5     0.12 at 1.08            Straps over each top RAM, tied to M4 and M6
 Top       M7     0.544 at 10.8           Straps over the die, tied down to the partitions' M6
                                          pins
 Top       M8, M9 1.6 at 7.2              Straps over the die, with the supply pins on M9
@@ -1126,8 +1126,10 @@ tracks. The partition's RAM grid keeps its halo only on the sides that
 carry pins, so the core straps reach the top row of the strip. The default
 via array from M6 to M7 breaks the via spacing rule and the one from M8 to
 M9 breaks the stream-out, so the top uses cut pitches of 0.078 um and
-0.114 um there. The M9 pins have not yet been laid out as bump points
-(flow run ``pbuf_top_floorplan_1``).
+0.114 um there. The straps over the top RAMs repeat every 1.08 um, because
+in sign-off's drop each RAM's current enters at one node of one 96 nm M4
+pin; at 2.7 um the span-log RAMs dropped 2.81% (flow run
+``pbuf_top_route_3``). The bump points on M9 are given in section 12.3.
 
 12.2 Macro power
 ----------------
@@ -1732,10 +1734,19 @@ Failed checks                   rtl, ir, slack, electrical, constrained
 =============================== ======================================
 
 Each failed check stands in ``signoff/pending`` with its figure and cause.
-The summed drop of both levels is 4.81% on VDD and 4.66% on VSS against 3%
-(``make slice-check``). The SLVT share is 6.98% in the partition, 8.88% in
-the top and 7.80% over the slice. The scan shift simulation flushed all 40
-chains of the routed netlists in 1,132 cycles.
+The table above gives the whole run of the top of flow run
+``pbuf_top_route_2``. The top was routed again (flow run
+``pbuf_top_route_3``) with synthesis keeping unpacked arrays as registers,
+each scan output timed against the clock of its launching flop, M8 and M9
+straps every 7.2 um and the top RAMs' M5 straps every 1.08 um. On that
+routed database before its ECO, ``signoff run --only`` passes rtl,
+constrained, power (284.5 mW) and the static drop (2.42% on VDD at the
+u_bank1 pins, 2.03% on VSS at a span-log RAM, against 2.5%), and the summed
+drop of both levels is 2.64% on VDD and 2.18% on VSS against 3%
+(``make slice-check``). Setup misses by 2.5 ps on one clock-gate enable,
+hold by 5.2 ps on 28 endpoints at the fast corner, and 18 pins break the
+slew limit. The ECO stage that mends these had not ended when this
+section was written.
 
 16.7 Not yet measured
 ---------------------
@@ -1745,12 +1756,13 @@ The items in the following table are open.
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-Top static drop                  Needs a denser M7 to M9 grid and a new top floorplan. Bumps at 28 um
-                                 instead of 40 um lowered it only to 4.0%.
-rtl comparison of the top        4 scheduler registers read as different and 560 unmatched, not yet
-                                 analysed. equiv against synthesis and gate simulation pass.
-ECO stage on the routed top      Not written. It must mend 2 hold endpoints (-3.5 ps) and 12 slew
-                                 misses (worst 350 ps against 320 ps).
-``scan_out[35]`` timing          Driven by a pclk flop and timed against clk with hold cut
-Floorplan check of the top       Not run in CI
+Whole sign-off run of the top    Not yet made for the top of flow run ``pbuf_top_route_3``; its ECO
+                                 run had not ended. Slack, slew, DRC, LVS and routing of that top are
+                                 judged only before the ECO, or not at all.
+Flat timing of that top          Reads the top's whole sign-off run, so it still shows the top of
+                                 flow run ``pbuf_top_route_2``.
+ECO routing                      The ECO's router stopped with DRT-1231 (a pin without access point)
+                                 in its first two routes on that top. The stage frees the nets around
+                                 one named pin per route and starts the router again, so each stop
+                                 costs a whole new route.
 ================================ ====================================================================

@@ -203,6 +203,14 @@ is after its repair stopped.
      - n/a
      - n/a
      - n/a
+   * - `pbuf_top_route_3`_, before the ECO
+     - detailed route, GDS
+     - -2.5
+     - -2.5
+     - -5.2
+     - 0
+     - n/a
+     - n/a
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -222,3 +230,4 @@ is after its repair stopped.
 .. _pbuf_top_route_1: pbuf_top_route_1.rst
 .. _pbuf_top_route_2: pbuf_top_route_2.rst
 .. _pbuf_top_fixes_1: pbuf_top_fixes_1.rst
+.. _pbuf_top_route_3: pbuf_top_route_3.rst

@@ -20,16 +20,21 @@ Status
 
 The slice is **not signed off**. The partition `pbuf_bank` is routed to GDS
 and its whole `signoff` run passes every check (figures in
-`runs/signoff.csv`, record `runs/bank_route_1.rst`). The top `pbuf_top` is
-routed to GDS with the four partition copies, and its whole `signoff` run
-fails five checks, which stand in `signoff/pending` with their figures and
-causes (record `runs/pbuf_top_route_2.rst`): the static drop (4.59% against
-2.5%), the rtl comparison (4 crossbar scheduler registers read as different
-and 560 unmatched, not yet analysed), fast-corner hold (-3.5 ps on two scan
-hops), 12 slew misses at the slow corner and the timing of one scan output.
-Flat timing across both levels runs (`make flat-timing`), and so do the
-slice checks of the summed drop and the Vt mix (`make slice-check`, which
-fails on the drop). RTL freeze is declared at commit a266a46, with the
+`runs/signoff.csv`, record `runs/bank_route_1.rst`). The top `pbuf_top` was
+routed to GDS again with the four partition copies (record
+`runs/pbuf_top_route_3.rst`). On that routed database, before its ECO
+stage, `signoff run --only` passes the rtl comparison, the constraint
+coverage, the static drop (2.42% VDD, 2.03% VSS against 2.5%) and power,
+and `make slice-check` passes the summed drop of both levels (2.64% against
+3%) and the Vt mix. Setup misses by 2.5 ps on one clock-gate enable, hold
+by 5.2 ps on 28 endpoints at the fast corner, and 18 pins break the slew
+limit; these stand in `signoff/pending`. The ECO stage (`make top-eco`),
+which mends them on the routed database and is what sign-off reads, had
+not ended when this was written, so no whole `signoff` run of this top
+exists yet, and the top's row in `runs/signoff.csv` is still that of
+`runs/pbuf_top_route_2.rst`. Flat timing across both levels (`make
+flat-timing`) reads the top's whole run and so still shows that earlier
+top. RTL freeze is declared at commit a266a46, with the
 outline derived in the specification's section 16.5. Each figure below
 names the run that gave it. The bench, coverage and mutant figures come
 from RTL commit a266a46 and testbench commit bbcd55b and are run again by
@@ -55,23 +60,16 @@ CI on every landing; the flow figures come from the same RTL.
 | Partition clock latency and skew | | 242 ps, 57 ps (slow) | signoff on pbuf_bank |
 | Partition static IR drop | at most 0.5% | 0.22% at 54.4 mW | signoff on pbuf_bank |
 | Partition DRC, LVS, routing | clean | clean, 0 router violations | signoff on pbuf_bank |
-| Top setup and hold, routed, every mode and corner | no violation | setup +1.2 ps, hold -3.5 ps (fast) | signoff on pbuf_top, runs/pbuf_top_route_2.rst |
-| Top static IR drop | at most 2.5% | 4.59% VDD, 4.44% VSS at 284.6 mW (miss) | signoff on pbuf_top |
-| Top DRC, LVS, routing | clean | clean, 0 router violations | signoff on pbuf_top |
-| Summed IR drop of both levels | at most 3% per rail | 4.81% VDD, 4.66% VSS (miss) | `make slice-check` |
-| SLVT share, routed | at most 28% | 6.98% bank, 8.88% top, 7.80% slice | `make slice-check` |
-| Flat timing across both levels | no violation | setup +1.2 ps, hold -3.5 ps (fast), partition inside +7.7 ps | runs/flat_timing.rst |
-| Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles | `make SCAN_STAGE=6_final scan-sim-slice` |
+| Top setup and hold, routed, every mode and corner | no violation | setup -2.5 ps, hold -5.2 ps (fast), before the ECO (miss) | signoff --only slack, runs/pbuf_top_route_3.rst |
+| Top static IR drop | at most 2.5% | 2.42% VDD, 2.03% VSS at 284.5 mW, before the ECO | signoff --only ir,power, runs/pbuf_top_route_3.rst |
+| Top DRC, LVS, routing | clean | clean, 0 router violations, on the previous top | signoff on pbuf_top, runs/pbuf_top_route_2.rst |
+| Summed IR drop of both levels | at most 3% per rail | 2.64% VDD, 2.18% VSS, before the ECO | `make slice-check`, runs/pbuf_top_route_3.rst |
+| SLVT share, routed | at most 28% | 6.98% bank, 8.71% top, 7.73% slice | `make slice-check`, runs/pbuf_top_route_3.rst |
+| Flat timing across both levels | no violation | setup +1.2 ps, hold -3.5 ps (fast), partition inside +7.7 ps, on the previous top | runs/flat_timing.rst |
+| Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles, on the previous top | `make SCAN_STAGE=6_final scan-sim-slice` |
 
 The misses of the top and the slice stand in `signoff/pending`, one row
-each with its figure and cause; `tb/pending` holds no rows. Fixes for four
-of them have landed but no top has been routed with them yet
-(runs/pbuf_top_fixes_1.rst): synthesis keeps unpacked arrays as registers,
-which makes the rtl check pass on the synthesized top; an ECO stage
-(`make top-eco`) repairs hold and slew on the routed top and is what
-sign-off now reads; each scan output is timed against the clock of its
-launching flop; and the M8 and M9 straps are three times as dense. The
-figures in the table above are still those of the last routed top. The mutants that survive,
+each with its figure and cause; `tb/pending` holds no rows. The mutants that survive,
 and why, are listed in the specification's section on verification results.
 
 Tools
