@@ -1762,7 +1762,7 @@ Whole sign-off run of the top    Not yet made for the top of flow run ``pbuf_top
 Flat timing of that top          Reads the top's whole sign-off run, so it still shows the top of
                                  flow run ``pbuf_top_route_2``.
 ECO routing                      The ECO's router stopped with DRT-1231 (a pin without access point)
-                                 in its first two routes on that top. The stage frees the nets around
+                                 in its first three routes on that top. The stage frees the nets around
                                  one named pin per route and starts the router again, so each stop
                                  costs a whole new route.
 ================================ ====================================================================

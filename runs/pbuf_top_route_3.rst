@@ -134,7 +134,9 @@ Its first route stopped with DRT-1231 in the second router pass, on the SI
 pin of a reclaim-walk register; the stage took the wires off 216 nets
 around that pin and started the router again. The second route stopped
 with DRT-1231 too, in its third pass, on the SE pin of a free-list
-register, and the stage started a third. Each such stop costs a new route
+register, and the third in its second pass, on the SI pin of a crossbar
+return register; the stage then started its fourth and last route. Each
+such stop costs a new route
 from the router's first pass, 10 to 15 minutes here. That run had not
 ended when this record was written, so the ECO's figures and the whole
 sign-off run of this top are not in it. Taking the wires off around one
