@@ -21,16 +21,16 @@ pbuf_top,bench_read_cells_per_kcycle,3000
 pbuf_top,bench_read_latency_cycles,6
 pbuf_top,bench_reclaim_pages_per_kcycle,1693
 pbuf_top,bench_write_cells_per_kcycle,1000
-pbuf_top,cell_area_um2,7210.57
+pbuf_top,cell_area_um2,7203.96
 pbuf_top,core_area_um2,78251.2
 pbuf_top,die_area_um2,78251.2
-pbuf_top,excepted_endpoints,415
+pbuf_top,excepted_endpoints,410
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,-0.003474
+pbuf_top,hold_slack_ns,0.002141
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,power_mw,284.594
-pbuf_top,setup_slack_ns,0.001177
-pbuf_top,synth_cells,43018
+pbuf_top,power_mw,284.505
+pbuf_top,setup_slack_ns,0.028828
+pbuf_top,synth_cells,43177
 pbuf_top,timed_endpoints,51111
-pbuf_top,wire_length_um,678386
+pbuf_top,wire_length_um,687671

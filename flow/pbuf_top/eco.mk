@@ -4,14 +4,22 @@
 # ----------------------------------------------------------------------
 
 # ---- Margins ---------------------------------------------------------
-# The new wires are timed from placement until the final extraction, so
-# the margins lie above the flow's (10 ps of hold, 15% of slew).
-export PBUF_ECO_HOLD_MARGIN = 15
+# The ECO times the routed top with its extracted parasitics, read ahead
+# of the SDC, so that its hold view is sign-off's. The new wires are
+# timed from placement until the final extraction, so each margin keeps
+# a few ps or percent in hand.
+export PBUF_ECO_HOLD_MARGIN = 5
 export PBUF_ECO_SLEW_MARGIN = 20
 export PBUF_ECO_CAP_MARGIN  = 20
 # Setup is mended by resizing only, so that no new net needs a route;
 # the margin covers the gap of a few ps between the flow's view and
 # sign-off's.
 export PBUF_ECO_SETUP_MARGIN = 10
-# Reach around a pin without access point whose nets are routed again.
-export PBUF_ECO_RIP_REACH = 2.0
+
+# ---- Routing ---------------------------------------------------------
+# Reach around each changed cell whose nets lose their wires before the
+# first route, and around a pin without access point after a DRT-1231.
+export PBUF_ECO_CLEAR_REACH = 1.0
+export PBUF_ECO_RIP_REACH   = 2.0
+# Routes at most; the last routes every signal net again.
+export PBUF_ECO_ROUTES      = 3
