@@ -1710,59 +1710,57 @@ Die outline (2:1)                  197.694 x 395.820 um
 -----------------
 
 The top was routed with the four partition copies and streamed to GDS
-(flow runs ``pbuf_top_cts_1``, ``pbuf_top_route_1`` and
-``pbuf_top_route_2``). The partition and RAM clock pins are taken off the
-tree before it is built. Each partition pin is then fed by a buffer beside
-it from the register tree net whose arrival comes nearest to the mean top
-register arrival less the partition's own insertion delay, and each RAM
-from the nearest clock-gate tree net. The top merges a copy of the
-partition's GDS whose standard cells are left empty, because the merge
-would otherwise draw them twice. The main figures of its whole ``signoff``
-run are given in the following table.
+(flow runs ``pbuf_top_cts_1``, ``pbuf_top_route_1`` to
+``pbuf_top_route_3``), and its last misses were mended on the routed
+database by the ECO stage (flow run ``pbuf_top_eco_1``). The partition and
+RAM clock pins are taken off the tree before it is built. Each partition
+pin is then fed by a buffer beside it from the register tree net whose
+arrival comes nearest to the mean top register arrival less the
+partition's own insertion delay, and each RAM from the nearest clock-gate
+tree net. The top merges a copy of the partition's GDS whose standard
+cells are left empty, because the merge would otherwise draw them twice.
+The main figures of its whole ``signoff`` run (SIGNOFF PASS, flow run
+``pbuf_top_eco_1``) are given in the following table.
 
 =============================== ======================================
 Figure                          Value
 =============================== ======================================
-Setup slack, worst mode, slow   +1.2 ps
-Hold slack, worst mode, fast    -3.5 ps (2 scan-hop endpoints)
-Clock latency, skew, slow       381 ps, 80 ps
-Cell area, placed cells         7,210.6 um2, 52,424
-Power, workload run             284.6 mW, 4 x 54.4 mW of it partitions
-Static IR drop                  4.59% VDD, 4.44% VSS (limit 2.5%)
-Router violations, DRC, LVS     0, clean, clean
-Failed checks                   rtl, ir, slack, electrical, constrained
+Setup slack, worst mode, slow   +28.8 ps
+Hold slack, worst mode, fast    +2.1 ps
+Clock latency, skew, slow       388 ps, 85 ps
+Cell area, placed cells         7,204.0 um2, 52,414
+Power, workload run             284.5 mW, 4 x 54.4 mW of it partitions
+Static IR drop                  2.42% VDD, 2.03% VSS (limit 2.5%)
+Router check, DRC, LVS          0 markers, clean, clean
+Failed checks                   none
 =============================== ======================================
 
-Each failed check stands in ``signoff/pending`` with its figure and cause.
-The table above gives the whole run of the top of flow run
-``pbuf_top_route_2``. The top was routed again (flow run
-``pbuf_top_route_3``) with synthesis keeping unpacked arrays as registers,
-each scan output timed against the clock of its launching flop, M8 and M9
-straps every 7.2 um and the top RAMs' M5 straps every 1.08 um. On that
-routed database before its ECO, ``signoff run --only`` passes rtl,
-constrained, power (284.5 mW) and the static drop (2.42% on VDD at the
-u_bank1 pins, 2.03% on VSS at a span-log RAM, against 2.5%), and the summed
-drop of both levels is 2.64% on VDD and 2.18% on VSS against 3%
-(``make slice-check``). Setup misses by 2.5 ps on one clock-gate enable,
-hold by 5.2 ps on 28 endpoints at the fast corner, and 18 pins break the
-slew limit. The ECO stage that mends these had not ended when this
-section was written.
+The ECO stage (``make top-eco``) reads the routed top's SPEF at each
+corner before its SDC, because the port budgets count from the register
+whose clock arrival is nearest the mean, and that register is chosen when
+the SDC is read. It resizes for setup with a 10 ps margin and no new
+buffers, repairs slew and capacitance with a 20% margin and hold with a
+5 ps margin, and on flow run ``pbuf_top_eco_1`` added 96 hold buffers and
+20 slew buffers and resized 51 cells. Flat timing across both levels
+(``make flat-timing``) finds no miss in any mode at either corner: setup
++21.7 ps and hold +2.6 ps at the top, against +28.8 and +2.1 ps in the
+hierarchical run. The summed drop of both levels is 2.64% on VDD and
+2.18% on VSS against 3% (``make slice-check``).
 
 16.7 Not yet measured
 ---------------------
 
-The items in the following table are open.
+The items in the following table are open or known to be weak.
 
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-Whole sign-off run of the top    Not yet made for the top of flow run ``pbuf_top_route_3``; its ECO
-                                 run had not ended. Slack, slew, DRC, LVS and routing of that top are
-                                 judged only before the ECO, or not at all.
-Flat timing of that top          Reads the top's whole sign-off run, so it still shows the top of
-                                 flow run ``pbuf_top_route_2``.
-ECO routing                      The ECO's router stopped with DRT-1231 (a pin without access point)
-                                 in its first three routes on that top. The stage frees the nets around
-                                 one named pin per route and starts the router again, so each stop
-                                 costs a whole new route.
+ECO routing                      On flow run ``pbuf_top_eco_1`` the ECO's router stopped twice with
+                                 DRT-1231 (a pin without access point) on scan pins of registers that
+                                 the ECO had not changed, and its last route, of every signal net on
+                                 the kept guides, ended with 1,770 markers of its own, 1,098 of them
+                                 on clock nets held to their non-default double spacing. Sign-off's
+                                 fresh check of the same wires, with the LEF's spacing, finds none.
+                                 The cause was not found, and the stage takes 99 minutes.
+Top hold margin                  Hold is met by 2.1 ps at the fast corner (2.6 ps flat).
 ================================ ====================================================================

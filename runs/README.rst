@@ -211,6 +211,14 @@ is after its repair stopped.
      - 0
      - n/a
      - n/a
+   * - `pbuf_top_eco_1`_
+     - ECO on the routed top, GDS, SIGNOFF PASS
+     - +28.8
+     - 0.0
+     - +2.1
+     - n/a
+     - 0
+     - 7,204.0
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -231,3 +239,4 @@ is after its repair stopped.
 .. _pbuf_top_route_2: pbuf_top_route_2.rst
 .. _pbuf_top_fixes_1: pbuf_top_fixes_1.rst
 .. _pbuf_top_route_3: pbuf_top_route_3.rst
+.. _pbuf_top_eco_1: pbuf_top_eco_1.rst

@@ -142,3 +142,6 @@ ended when this record was written, so the ECO's figures and the whole
 sign-off run of this top are not in it. Taking the wires off around one
 named pin per route is a known weakness of the stage: the pins that lose
 their access are found only one at a time.
+
+The ECO stage was then changed and run again on this database; its run
+and the whole sign-off run of its output are in runs/pbuf_top_eco_1.rst.
