@@ -1761,6 +1761,8 @@ ECO routing                      On flow run ``pbuf_top_eco_1`` the ECO's router
                                  the kept guides, ended with 1,770 markers of its own, 1,098 of them
                                  on clock nets held to their non-default double spacing. Sign-off's
                                  fresh check of the same wires, with the LEF's spacing, finds none.
-                                 The cause was not found, and the stage takes 99 minutes.
+                                 A router run in a session of its own on the ECO's output stopped
+                                 on the first of those pins too. The cause was not found, and the
+                                 stage takes 99 minutes.
 Top hold margin                  Hold is met by 2.1 ps at the fast corner (2.6 ps flat).
 ================================ ====================================================================

@@ -84,8 +84,16 @@ converge: the router's own count stayed at 1,770 markers from its
 21st pass to its 64th and last. In its report, 1,098 of them name a clock net,
 most of them gated clock nets held by their non-default rule to twice the
 LEF's spacing against the M1 and M2 rails. The flow's own route of the
-same database had ended with 0 markers after 15 passes. The cause of the
-DRT-1231 stops and of the markers that did not converge was not found.
+same database had ended with 0 markers after 15 passes.
+
+After the run, a scratch session read the ECO's output database, took
+the fill out and ran the router on it with the same arguments and eight
+threads. Its first two passes counted 577 markers, and its third stopped
+with DRT-1231 on the same SE pin of ``half_slot[11]`` as the ECO's first
+route. That pin stops the router's third pass whenever the router starts
+from a routed database of this top, whatever the ECO changed, while the
+flow's route from the global route alone did not stop on it. The cause of
+the DRT-1231 stops and of the markers that did not converge was not found.
 
 3 Sign-off
 ----------
