@@ -90,9 +90,10 @@ After the run, a scratch session read the ECO's output database, took
 the fill out and ran the router on it with the same arguments and eight
 threads. Its first two passes counted 577 markers, and its third stopped
 with DRT-1231 on the same SE pin of ``half_slot[11]`` as the ECO's first
-route. That pin stops the router's third pass whenever the router starts
-from a routed database of this top, whatever the ECO changed, while the
-flow's route from the global route alone did not stop on it. The cause of
+route. The pin stopped three router runs that started from a routed
+database of this top, with ECO changes of 1,766 cells, of 167 cells and
+of none beyond the full route, while the flow's route from the global
+route alone did not stop on it. The cause of
 the DRT-1231 stops and of the markers that did not converge was not found.
 
 3 Sign-off
