@@ -1692,7 +1692,11 @@ levels and then the project's own checks.
 
 The outline follows from the measured standard-cell area of the partition,
 as given in the following table (section 11.2 gives the rules, flow run
-``bank_place_24`` the figures). The limits can fix this outline.
+``bank_place_24`` the figures). The sign-off limits fix this outline: each
+level has a goal on ``die_area_um2``, at most 11,322 um2 for the partition
+(94.014 x 120.420 um = 11,321.2 um2) and at most 78,252 um2 for the die
+(197.694 x 395.820 um = 78,251.2 um2), so that a larger outline fails
+sign-off.
 
 ================================== =================================================
 Item                               Value

@@ -31,3 +31,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ---- Outline, fixed at RTL freeze ------------------------------------
+# 94.014 x 120.420 um, from 56% utilization at placement
+
+[[goal]]
+figure = "die_area_um2"
+max    = 11322

@@ -126,3 +126,10 @@ max    = 7
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 10000
+
+# ---- Outline, fixed at RTL freeze ------------------------------------
+# 197.694 x 395.820 um, twice as tall as wide
+
+[[goal]]
+figure = "die_area_um2"
+max    = 78252
