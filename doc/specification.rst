@@ -693,6 +693,36 @@ when the macro presents it, and sets a sticky fail bit. The fail bit has no
 reset, and the engine clears it by holding ``bist_clear`` during reset and at
 each start.
 
+A mux level is one 2:1 select, which synthesis maps as one MUX, AO or OA cell
+or as two simple gates in series, so it is counted as two gate levels.
+``make collar-check`` holds the final netlists of both levels to the limit
+with the collar select deasserted and ``test_mode`` and ``scan_en`` at 0, as
+in ``func``. On the way back from each macro input to registers, ports and tie
+cells, a cell that then passes one input through, inverted or not, is a collar
+cell. It counts two gate levels if its Liberty function has two (AO, OA, AOI,
+OAI, MUX) and one otherwise. Buffers and inverters count none, and a cell that
+still combines functional signals counts as functional logic, even where the
+select has been merged into it. No path may cross more than two gate levels of
+collar cells, and every address, data and enable pin must have the collar
+select in its fan-in. The write mask of the register files is tied and has no
+collar.
+
+Every read data bit must reach the D pin of its collar's fail register and of
+a capture register without passing another register, and the collar select
+and the test ports must not join it on the way. Functional logic between the
+macro and the capture register is allowed. Bits that the RTL writes as 0 and
+never reads go to the comparator only. The capture registers are listed in
+the following table.
+
+====================== ============================================= ===============
+Macro                  Capture registers                             Unused bits
+====================== ============================================= ===============
+``fakeram_256x64``     Read data register ``rd_data``                None
+``fakeram7_256x32``    Reclaim lane registers ``u_reclaim.u_walk``   31:20
+``fakeregfile_128x64`` Free-list head slots ``half_slot``            15:9 of a slot
+``fakeregfile_32x46``  Span-log output slots ``out_record``          45:18
+====================== ============================================= ===============
+
 Five controllers run March C- in parallel. Each partition has a controller
 over its eight macros, which share address and control. The top controller
 tests the seven top macros with one engine for each macro size, starts the
@@ -771,6 +801,13 @@ traffic resumes. The status bits follow these rules.
   If ``presetn`` is asserted when the run completes, the completion is not
   recorded and done stays 0.
 
+A partition loads ``mbist_done`` and ``mbist_fail`` once, when its first
+march after a core reset finishes, and holds both until the next core
+reset. A later rise of ``mbist_run`` starts the partition's engine again
+but changes neither output, even when ``mbist_run`` falls before that march
+ends. The top raises ``mbist_run`` once per core reset, so only the
+partition bench drives the second rise.
+
 9.3 Run time
 ------------
 
@@ -783,6 +820,69 @@ mid-traffic also waits for the drain of the work accepted before the start.
 The bench run ``mbist_traffic`` measured 2,720 cycles for a start in
 mid-traffic, and the same time as an idle slice for a start with every page
 allocated and a cell waiting for a page.
+
+9.4 Fault runs
+--------------
+
+The macro models can hold one planted fault each, named by a plusarg
+``+faultN=INSTANCE:WORD:BIT:KIND`` (N from 0 to 7) that is matched against
+the end of the model's own hierarchical name, so that the same plusarg
+serves the RTL and the netlists. KIND is ``sa0`` or ``sa1`` for a bit stuck
+at 0 or 1, or ``cf:AGGRESSOR`` for a coupling fault in which a rising write
+of the bit in word AGGRESSOR sets the same bit in WORD. Without the plusarg
+a model behaves as before. The slice fault bench (``tb/mbist/pbuf_fault_tb.sv``)
+starts a run over APB on an idle slice and reads ``MBIST_STAT``,
+``MBIST_FAIL0`` and ``MBIST_FAIL1``. The partition fault bench
+(``tb/mbist/pbuf_bank_fault_tb.sv``) drives ``mbist_run`` and then checks
+the hold rule of section 9.2 with a second march cut short. Each bench
+fails a run unless exactly the planted macros read fail, and fails a
+plusarg that names no macro of its level. A fault run is a run of one of
+these benches with ``+run=NAME``.
+
+A stuck-at bit is caught by the first read that expects the other value,
+which is element 2 for stuck at 1 and element 3 for stuck at 0, both
+ascending. The coupling fault of run ``coupling`` shows only in element 4,
+the first descending element. Elements 2 and 3 visit word 100 before word
+180, so the rise of word 180 in element 2 sets a bit that element 2 has
+already written to 1. Element 4 visits word 180 first and raises it while
+word 100 holds 0, so its read of word 100 returns 1. Elements 5 and 6 only
+write 0 to word 180. The models report every read of the faulty word, and
+``make mbist-faults`` assigns the five march reads to elements 2 to 6 by
+their order and checks their address order and fault-free value.
+
+The fault runs are listed in the following table, with the figures of
+``make mbist-faults`` (log ``build/mbist/mbist.log``). Every run gave the
+same cycles, element and fail bits on the RTL and on the final netlist of
+its level, the routed partition (``base``) or the top after its ECO with
+four copies of the routed partition. Cycles are counted from the APB start
+write to the read of done for the slice, and from the rise of
+``mbist_run`` to ``mbist_done`` for the partition.
+
+============== ============================== ============================== ======= ====== ===================
+Run            Macro                          Fault                          Element Cycles Fail bits read as 1
+============== ============================== ============================== ======= ====== ===================
+``clean``      none                           none                           none    2,640  none of 39
+``banks``      ``u_bank0`` row 0, slice 1     word 17, bit 5 stuck at 1      2       2,640  1 and 30 of 39
+``banks``      ``u_bank3`` row 1, slice 2     word 200, bit 63 stuck at 0    3       2,640  1 and 30 of 39
+``page_table`` page-table macro 1             word 77, bit 12 stuck at 0     3       2,640  33 of 39
+``free_list``  free list                      word 64, bit 40 stuck at 1     2       2,640  34 of 39
+``span_log``   span log 2                     word 9, bit 45 stuck at 0      3       2,640  37 of 39
+``coupling``   ``u_bank2`` row 1, slice 3     bit 7 of word 100 set by a     4 only  2,640  23 of 39
+                                              rise in word 180
+``bank_clean`` partition, none                none                           none    2,566  none of 8
+``bank_stuck`` partition row 0, slice 2       word 40, bit 30 stuck at 1     2       2,566  2 of 8
+============== ============================== ============================== ======= ====== ===================
+
+A fault changes neither run time, which is 2,640 cycles at the slice, as
+for the bench run ``mbist``. The partition fault bench then drops
+``mbist_run``, raises it again and drops it in the third element of the
+second march, and ``mbist_done`` and ``mbist_fail`` must hold through the
+end of that march. Both benches are extra benches of the sign-off
+configurations, so they count in the mutant and coverage checks, but the
+sign-off bench and gate-simulation checks run only the top-level
+testbench. ``make mbist-check-tests`` sees ``make mbist-faults`` fail on a
+fault that its expected list leaves out, on a garbled run line and on a
+missing netlist.
 
 10 Scan
 =======
@@ -1595,24 +1695,32 @@ a partition moved 2 um off its slot and on a top RAM left unfixed.
 16.3 Mutants and coverage
 -------------------------
 
-The mutant checks of ``signoff`` at both levels and its coverage check of
-the top were run at ``REQ_QUEUE_DEPTH`` 24 and passed. The mutant results
-are given in the following table. The partition's figures count the top-level testbench and
-the partition bench together. The top-level testbench alone catches 26 of 30
-over all modules and 16 of 20 in control logic at the partition, and only
-that figure binds at a release.
+The mutant checks of ``signoff`` at both levels were run again with the
+MBIST fault benches of section 9.4 in place, at ``REQ_QUEUE_DEPTH`` 24, as
+``signoff run signoff/pbuf_bank.toml -j 4 --only mutants --out
+build/mbist/pbuf_bank.mutants`` and the same for ``pbuf_top`` into
+``build/mbist/pbuf_top.mutants``. Both passed. Their results are given in
+the following table. The figures count every bench of the level's
+configuration, which at the partition adds the partition bench and the
+partition fault bench to the top-level testbench, and at the top adds the
+slice fault bench. The top-level testbench alone catches 27 of 30 over all
+modules and 17 of 20 in control logic at the top, and 26 of 30 and 16 of 20
+at the partition, and only those figures bind at a release. At the top,
+mutant 24 (a clock-gate test enable of the free list) was set aside by the
+rule of ``signoff`` for scan-mode pins and redrawn.
 
 ============= ============== ==============
 Level         All modules    Control logic
 ============= ============== ==============
-``pbuf_top``  27 of 30       17 of 20
-``pbuf_bank`` 29 of 30       17 of 20
+``pbuf_top``  28 of 30       17 of 20
+``pbuf_bank`` 30 of 30       17 of 20
 ============= ============== ==============
 
 The coverage of the top reached 99.6% of lines and 98.7% of branches, and
-that of the partition 99.1% and 98.7% (``make coverage``, with the tests of
-the mutant survivors in place). The survivors are given in the following
-table with the reason that each survives.
+that of the partition 99.1% and 98.7% (``make coverage``). Those figures
+were taken before the fault benches were added, and coverage was not run
+again with them. The survivors of the two mutant runs above are given in
+the following table with the reason that each survives.
 
 +-----------+--------+-----------------------------------+------------------------------------------------+
 | Level     | Mutant | Change                            | Reason                                         |
@@ -1620,22 +1728,18 @@ table with the reason that each survives.
 | top       | 8      | Fill write of free-list queue 3   | The queue's fill counter wraps back to the     |
 |           |        | inverted                          | same values, which the ports do not show.      |
 +-----------+--------+-----------------------------------+------------------------------------------------+
-| top       | 23     | Collar comparator of span log 2   | Shows only with a faulty macro.                |
-|           |        | stuck at no mismatch              |                                                |
-+-----------+--------+-----------------------------------+------------------------------------------------+
 | top       | 30     | Crossbar idle ignores             | The MBIST drain ends one cycle earlier, which  |
 |           |        | ``req_ready``                     | is not specified to the cycle.                 |
-+-----------+--------+-----------------------------------+------------------------------------------------+
-| partition | 7      | ``mbist_fail`` keeps loading      | Shows only with a faulty macro.                |
-|           |        | after ``mbist_done``              |                                                |
 +-----------+--------+-----------------------------------+------------------------------------------------+
 | top       | 94     | March start of ``u_bank2`` taken  | The march of one partition starts a cycle      |
 |           | control| from the inverted run edge        | late, and the slice's done is not specified to |
 |           |        |                                   | the cycle.                                     |
 +-----------+--------+-----------------------------------+------------------------------------------------+
-| top       | 98     | Element pairing of the free-list  | The march still passes on a fault-free macro,  |
-|           | control| march inverted                    | and the free list ends before the 256-word     |
-|           |        |                                   | macros, which set the run time.                |
+| top       | 98     | Element pairing of the free-list  | The march still passes on a fault-free macro   |
+|           | control| march inverted                    | and still reports the stuck-at fault of the    |
+|           |        |                                   | fault run ``free_list``, and the free list     |
+|           |        |                                   | ends before the 256-word macros, which set the |
+|           |        |                                   | run time.                                      |
 +-----------+--------+-----------------------------------+------------------------------------------------+
 | top       | 107    | Counter snapshot loaded before    | The early load is overwritten by the next      |
 |           | control| the APB block is primed           | snapshot before ``pready`` first rises.        |

@@ -82,6 +82,15 @@ top      = "pbuf_bank_tb"
 files    = ["tb/pbuf_tb_pkg.sv", "tb/pbuf_bank_tb.sv"]
 plusargs = ["+test=traffic", "+test=hold", "+test=mbist", "+test=reset"]
 
+# Marches with a planted macro fault, and a second march after done that
+# must leave done and fail as the first one set them.
+
+[[extra_bench]]
+top      = "pbuf_bank_fault_tb"
+files    = ["tb/mbist/pbuf_bank_fault_tb.sv"]
+plusargs = ["+run=bank_clean",
+            "+run=bank_stuck +fault0=u_array.g_row[0].g_slice[2].u_mem.u_macro:40:30:sa1"]
+
 # ---- Structure -------------------------------------------------------
 
 [[allow]]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # tb.mk
-# Scan chain, scan shift and four-state reset checks
+# Scan, four-state reset and MBIST fault checks
 # ----------------------------------------------------------------------
 
 # Included after flow/flow.mk and flow/top.mk, whose run folders it
@@ -14,6 +14,7 @@ TOP_RESULTS  ?= $(PBUF_ROOT)/build/flow/pbuf_top/results/asap7/pbuf_top/base
 TOP_REPORTS  ?= $(PBUF_ROOT)/build/flow/pbuf_top/reports/asap7/pbuf_top/base
 
 .PHONY: chain-report chain-report-top scan-sim scan-sim-slice xcheck scan-check-tests scan-check-tests-top
+.PHONY: mbist-faults mbist-check-tests
 
 # ====================================================================
 # Settings
@@ -118,3 +119,41 @@ scan-check-tests-top:
 	$(call scan_damage,scan_top_lockup_removed,$(SCAN_TOP_DB))
 	$(call scan_expect_fail,scan_top_lockup_removed,$(SCAN_TIMEOUT) $(CHAIN_REPORT) $(SCAN_CASES)/scan_top_lockup_removed.odb,without a lockup latch)
 	@echo "PASS scan-check-tests-top: the chain report failed on its bad input"
+
+# ====================================================================
+# MBIST fault runs
+# ====================================================================
+
+# The fault-free and fault runs of tb/mbist/fault_runs.txt, on the RTL
+# and on the final netlists, about four minutes in Icarus.
+MBIST_WORK         := $(PBUF_ROOT)/build/mbist
+MBIST_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+MBIST_TOP_NETLIST  ?= $(PBUF_ROOT)/build/flow/pbuf_top/results/asap7/pbuf_top/eco/6_final.v
+MBIST_FAULTS       := $(PYTHON) $(PBUF_ROOT)/tb/mbist/run_mbist_faults.py
+MBIST_NETLISTS     := --bank-netlist $(MBIST_BANK_NETLIST) --top-netlist $(MBIST_TOP_NETLIST)
+
+mbist-faults:
+	timeout 3600 $(MBIST_FAULTS) $(MBIST_NETLISTS) --work $(MBIST_WORK)/sim --log $(MBIST_WORK)/mbist.log
+
+MBIST_CASES        := $(MBIST_WORK)/cases
+
+# Runs check $(2) on case $(1). It must fail and print $(3).
+define mbist_expect_fail
+	@if $(2) > $(MBIST_CASES)/$(1).out 2>&1; then \
+	  echo "FAIL $(1): the check passed on its bad input"; exit 1; fi
+	@grep -qF -- '$(3)' $(MBIST_CASES)/$(1).out || \
+	  { echo "FAIL $(1): the check failed without '$(3)'"; tail -5 $(MBIST_CASES)/$(1).out; exit 1; }
+	@echo "ok   $(1): $$(grep -m1 -F -- '$(3)' $(MBIST_CASES)/$(1).out | sed 's/^ *//')"
+endef
+
+mbist-check-tests:
+	mkdir -p $(MBIST_CASES)
+	$(call mbist_expect_fail,mbist_fault_not_expected,$(SCAN_TIMEOUT) $(MBIST_FAULTS) $(MBIST_NETLISTS) --views rtl \
+	  --runs $(PBUF_ROOT)/tests/cases/mbist_fault_not_expected.txt --work $(MBIST_CASES)/sim \
+	  --log $(MBIST_CASES)/mbist_fault_not_expected.log,expected pass)
+	$(call mbist_expect_fail,mbist_runs_garbled,$(SCAN_TIMEOUT) $(MBIST_FAULTS) $(MBIST_NETLISTS) --views rtl \
+	  --runs $(PBUF_ROOT)/tests/cases/mbist_runs_garbled.txt --work $(MBIST_CASES)/sim \
+	  --log $(MBIST_CASES)/mbist_runs_garbled.log,unparsed line)
+	$(call mbist_expect_fail,mbist_netlist_missing,$(SCAN_TIMEOUT) $(MBIST_FAULTS) --bank-netlist $(MBIST_CASES)/none.v \
+	  --top-netlist $(MBIST_TOP_NETLIST) --work $(MBIST_CASES)/sim --log $(MBIST_CASES)/mbist_netlist_missing.log,no netlist)
+	@echo "PASS mbist-check-tests: the fault-run check failed on each bad input"
