@@ -1114,7 +1114,9 @@ inputs in the channels, which are the densest part of the partition.
 
 The die width follows from the partition width, and the 2:1 outline then
 sets the height. The top region is derived in the following table, as
-planned and as built in the flow run ``pbuf_top_floorplan_1``.
+planned and as built. The built column takes the outline of flow run
+``pbuf_top_floorplan_1`` with the depth-24 partition, and the placed
+figures come from the placed database of flow run ``pbuf_top_route_3``.
 
 ====================== ============================== ==========================================
 Step                   Planned                        As built
@@ -1122,12 +1124,13 @@ Step                   Planned                        As built
 Die width              93 + 10 + 93 = 196 um          94.014 + 9.666 + 94.014 = 197.694 um
 Die height             2 x 196 = 392 um               2 x 197.694, rounded up to two rows,
                                                       395.820 um
-Top region height      392 - 2 x 120 = 152 um         395.820 - 2 x 112.860 = 170.100 um
-Top region area        196 x 152 = 29,792 um2         197.694 x 170.100 = 33,628 um2, of which
-                                                      30,419 um2 is free of macros and halos
-Top macro area         1,391 um2                      1,391 um2
-Top standard-cell area about 2,000 um2 (17,000 cells) 6,368.4 um2 without taps, placed
-Top region utilization under 10%                      21.4% placed, taps included
+Top region height      392 - 2 x 120 = 152 um         395.820 - 2 x 120.420 = 154.980 um
+Top region area        196 x 152 = 29,792 um2         197.694 x 154.980 = 30,639 um2, of which
+                                                      28,198 um2 is free of macros and their
+                                                      2 um halos
+Top macro area         1,391 um2                      1,391.7 um2
+Top standard-cell area about 2,000 um2 (17,000 cells) 6,328.6 um2 without taps, 130.2 um2 of taps
+Top region utilization under 10%                      22.9% placed, taps included
 ====================== ============================== ==========================================
 
 The top region carries the wide buses between the units and the
@@ -1282,22 +1285,29 @@ M8 and M9 straps are sized to keep the effective sheet resistance of the upper
 grid under 3.9 ohm/sq. These figures are derived by hand. The IR check of each
 level measures the drop of that level against its share.
 
-A static drop estimate of the placed partition at depth 24 was made with
-``analyze_power_grid`` at the slow corner and an assumed input activity of
-0.2 (flow run ``bank_pdn_ir``). Its results are given in the following
-table. The estimate is not the sign-off IR check, which has not yet been run
-at either level, and the top has no estimate yet.
+The drop of each level is measured by the IR check of its own whole
+``signoff`` run, with the activity of the workload run and, at the top, the
+supply bumps on a 40 um checkerboard as sources. ``make slice-check`` adds
+the top's drop at each partition copy's supply pins to the partition's own
+worst drop. The figures of the partition of ``runs/bank_route_1.rst`` and of the top of flow
+run ``pbuf_top_eco_1`` are given in the following table.
 
-==== ===== ===== ===============
-Net  Drop  Limit Partition power
-==== ===== ===== ===============
-VDD  0.31% 0.5%  69 mW
-VSS  0.36% 0.5%  69 mW
-==== ===== ===== ===============
+========= ==== ========== ===== ========================
+Level     Net  Worst drop Limit Power, workload run
+========= ==== ========== ===== ========================
+Partition VDD  0.221%     0.5%  54.4 mW
+Partition VSS  0.217%     0.5%
+Top       VDD  2.420%     2.5%  284.5 mW, partitions
+                                included
+Top       VSS  2.025%     2.5%
+Slice     VDD  2.641%     3%    at the pins of ``u_bank1``
+Slice     VSS  2.184%     3%    at the pins of ``u_bank2``
+========= ==== ========== ===== ========================
 
-At its assumed activity the estimate puts the partition at about twice the
-planned 33 mW. The bump pitch above rests on the planned power density and
-is not yet confirmed by a measured drop of the top.
+The partition draws 54.4 mW, about 1.6 times the planned 33 mW, and the
+top's own drop takes 97% of its share. The 40 um bump pitch therefore
+holds with little margin, and a denser workload than the testbench's would
+need a finer pitch or wider M9 straps.
 
 13 Budgets
 ==========
