@@ -12,7 +12,9 @@ include flow/flow.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/slice.mk
+include flow/collar.mk
 include tb/tb.mk
+include flow/handoff.mk
 
 .PHONY: all help ci test model model-test bench coverage mutants early pictures signoff
 
@@ -91,16 +93,52 @@ pictures: $(BANK_GDS) $(TOP_ECO_GDS)
 # ====================================================================
 
 # Every level to GDS, then the command on each level and the project's
-# own checks on the routed databases. The partition is signed off first,
-# because the top's levels check reads its report.
-SIGNOFF_OUT := build/signoff
+# own checks on the routed databases. The partition's own run goes beside
+# the top's flow, and the top's run waits for both, because its levels
+# check reads the partition's report. A failed stage does not stop the
+# later ones, so that one rebuild shows every miss; the stage table at the
+# end fails the target if any stage failed. Thread counts are pinned so
+# that a rebuild repeats exactly.
+SIGNOFF_OUT    := build/signoff
+SIGNOFF_BANK_J := 4
+SIGNOFF_TOP_J  := 12
+STAGE_LOG      := $(SIGNOFF_OUT)/stage_times.tsv
+STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
+STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco signoff_top top_check scan_checks \
+                  flat_timing slice_check collar_check
 
-signoff: bank-abstract top-eco
-	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_bank
-	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/pbuf_top
-	$(MAKE) top-check top-check-tests
-	$(MAKE) SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) chain-report chain-report-top scan-sim-slice
-	$(MAKE) flat-timing flat-check-tests slice-check
+.PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
+	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
+	-$(MAKE) -j 2 signoff-beside
+	-$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) --out $(SIGNOFF_OUT)/pbuf_top
+	-$(STAGE) top_check $(MAKE) -j1 top-check top-check-tests
+	-$(STAGE) scan_checks $(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) \
+	  chain-report chain-report-top scan-sim-slice
+	-$(STAGE) flat_timing $(MAKE) -j1 flat-timing flat-check-tests
+	-$(STAGE) slice_check $(MAKE) -j1 slice-check
+	-$(STAGE) collar_check $(MAKE) -j1 collar-check collar-check-tests
+	$(PYTHON) flow/scripts/stage_times.py $(STAGE_LOG) --expect $(STAGE_NAMES)
+
+signoff-beside: signoff-bank signoff-top-flow
+
+signoff-bank:
+	$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) --out $(SIGNOFF_OUT)/pbuf_bank
+
+signoff-top-flow:
+	$(STAGE) top_flow $(MAKE) -j1 top-final
+	$(STAGE) top_eco $(MAKE) -j1 top-eco
+
+stage-times-tests:
+	@if $(PYTHON) flow/scripts/stage_times.py tests/cases/stage_times_failed.tsv \
+	  --expect bank_flow signoff_bank > /dev/null 2>&1; then \
+	  echo "FAIL stage_times_failed: a failed stage passed"; exit 1; fi
+	@if $(PYTHON) flow/scripts/stage_times.py tests/cases/stage_times_unparsed.tsv \
+	  --expect bank_flow > /dev/null 2>&1; then \
+	  echo "FAIL stage_times_unparsed: an unparsed line passed"; exit 1; fi
+	@echo "ok   stage times: a failed stage and an unparsed line both fail"
 
 # ====================================================================
 # Continuous integration
@@ -109,5 +147,5 @@ signoff: bank-abstract top-eco
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests early \
+ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests
