@@ -157,7 +157,8 @@ $(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,top_final)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco
 TOP_ECO_GDS     := $(TOP_ECO_RESULTS)/6_final.gds
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES)
-STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/pbuf_top/eco.mk
+STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/scripts/eco_route.py \
+                   $(PBUF_FLOW)/pbuf_top/eco.mk
 
 top-eco: $(TOP_ECO_GDS)
 
@@ -165,6 +166,7 @@ $(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,top_eco)
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  PBUF_ECO_SOURCE=$(TOP_RESULTS)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) do-gds
 

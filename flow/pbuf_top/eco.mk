@@ -17,9 +17,10 @@ export PBUF_ECO_CAP_MARGIN  = 20
 export PBUF_ECO_SETUP_MARGIN = 10
 
 # ---- Routing ---------------------------------------------------------
-# Reach around each changed cell whose nets lose their wires before the
-# first route, and around a pin without access point after a DRT-1231.
-export PBUF_ECO_CLEAR_REACH = 1.0
-export PBUF_ECO_RIP_REACH   = 2.0
-# Routes at most; the last routes every signal net again.
-export PBUF_ECO_ROUTES      = 3
+# Routes at most. After a route that ends with markers, the held nets
+# that the markers name are released and every routed net is routed
+# again.
+export PBUF_ECO_ROUTES = 3
+# Router iterations in each route. On this top the changed nets reach
+# their last markers within 15 iterations, and later ones only repeat.
+export PBUF_ECO_ROUTE_ITERATIONS = 20

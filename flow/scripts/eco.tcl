@@ -63,10 +63,19 @@ if {[env_var_exists_and_non_empty PBUF_ECO_CHECK]} {
 }
 eco_report "before"
 
-# ---- Cells before ----------------------------------------------------
+# ---- Cells and nets before -------------------------------------------
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
 }
 
 # ---- Repair ----------------------------------------------------------
@@ -100,10 +109,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---- Changed nets ----------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router draws it again to the cell's pins.
+# Every net on a new, resized or moved cell, and every net whose pins
+# changed (a removed buffer joins two nets), loses its wires, so that the
+# router draws it again. No other net is touched.
 set changed_cells 0
-set changed_insts {}
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,12 +121,18 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
-  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed_nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" &&
+      (![dict exists $pins_before [$net getName]] ||
+       [dict get $pins_before [$net getName]] ne [eco_net_pins $net])} {
+    dict set changed_nets [$net getName] $net
   }
 }
 foreach net [dict values $changed_nets] {
@@ -128,131 +143,8 @@ foreach net [dict values $changed_nets] {
 utl::info FLW 820 "ECO changed $changed_cells cells and [dict size $changed_nets] nets"
 global_route -end_incremental
 
-# ---- Routing ---------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of an untouched cell whose
-# access is blocked by the kept wires of its neighbours. So before the
-# first route, every net on a cell within PBUF_ECO_CLEAR_REACH um of a
-# changed cell loses its wires too. After a DRT-1231, the nets on cells
-# within PBUF_ECO_RIP_REACH um of each pin that the router names lose
-# theirs, and the router runs again. The last of PBUF_ECO_ROUTES routes
-# takes the wires off every signal net and routes them all on the kept
-# guides, as the flow's own route does.
-proc eco_clear_nets {block boxes} {
-  # Boxes are binned on a 10 um grid, so each cell is held only to the
-  # boxes of its own bins.
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
-  foreach near $boxes {
-    lassign $near x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        dict lappend bins $i,$j $near
-      }
-    }
-  }
-  # Macros and partitions are left out: their pins lie far from most of
-  # their outline, and their nets reach the cleared area through cells.
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set near_boxes {}
-    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-        if {[dict exists $bins $i,$j]} {
-          lappend near_boxes {*}[dict get $bins $i,$j]
-        }
-      }
-    }
-    foreach near $near_boxes {
-      lassign $near x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-  foreach net [dict values $nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  return [dict size $nets]
-}
-
-proc eco_box {block inst reach} {
-  set step [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] \
-       [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]
-}
-
-proc eco_rip_around {block pins reach} {
-  set boxes {}
-  foreach pin $pins {
-    set name [join [lrange [split $pin /] 0 end-1] /]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 823 "ECO: no instance for the pin $pin"
-    }
-    lappend boxes [eco_box $block $inst $reach]
-  }
-  set count [eco_clear_nets $block $boxes]
-  utl::info FLW 822 "ECO took the wires off $count nets around [llength $pins] pins without access"
-}
-
-proc eco_rip_all {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  utl::info FLW 824 "ECO took the wires off all $count routed signal nets"
-}
-
-set boxes [lmap inst $changed_insts {eco_box $block $inst $::env(PBUF_ECO_CLEAR_REACH)}]
-set count [eco_clear_nets $block $boxes]
-utl::info FLW 821 "ECO took the wires off $count nets around [llength $changed_insts] changed cells"
-
-set routes $::env(PBUF_ECO_ROUTES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $results/eco_maze.log -droute_end_iter 64 -verbose 1]
-for {set round 1} {1} {incr round} {
-  set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  set pins [lmap {match pin} $pins {set pin}]
-  if {$message ne "DRT-1231" || $pins eq {} || $round >= $routes} {
-    error "eco: detailed_route stopped in round $round: $message"
-  }
-  if {$round == $routes - 1} {
-    eco_rip_all $block
-  } else {
-    eco_rip_around $block $pins $::env(PBUF_ECO_RIP_REACH)
-  }
-}
-unset -nocomplain route_log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # ---- Results ---------------------------------------------------------
-write_db $results/6_1_fill.odb
+# flow/scripts/eco_route.py routes the changed nets and fills.
+write_db $results/6_0_eco.odb
 file copy -force $source_dir/5_route.sdc $results/5_route.sdc
 file copy -force $source_dir/6_1_fill.sdc $results/6_1_fill.sdc
