@@ -55,7 +55,7 @@ CI on every landing; the flow figures come from the same RTL.
 | Scan chains | 8 per level, within 10% of the mean | bank 409 to 410 flops, top 875 to 876 | placement runs |
 | Partition cells, `REQ_QUEUE_DEPTH` 24 | about 21,000 | 15,123 (synthesis) | runs/bank_queue_depth.rst |
 | Top cells | about 17,000 | 43,509 (synthesis), 44,913 placed | runs/pbuf_top_synth_1.rst, runs/pbuf_top_place_2.rst |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | top 27 and 17, partition 29 and 17 | `make mutants` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | top 28 and 17, partition 30 and 17, with the MBIST fault benches | `make mutants`, runs/mbist_faults.rst |
 | Coverage, lines and branches | 90% | top 99.6% and 98.7%, partition 99.1% and 98.7% | `make coverage` |
 | Partition setup and hold, routed, every mode and corner | no violation | setup +145.8 ps, hold +7.6 ps | signoff on pbuf_bank |
 | Partition clock latency and skew | | 242 ps, 57 ps (slow) | signoff on pbuf_bank |
