@@ -113,6 +113,7 @@ check_placement -verbose
 # changed (a removed buffer joins two nets), loses its wires, so that the
 # router draws it again. No other net is touched.
 set changed_cells 0
+set changed_names {}
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -121,6 +122,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -146,5 +148,8 @@ global_route -end_incremental
 # ---- Results ---------------------------------------------------------
 # flow/scripts/eco_route.py routes the changed nets and fills.
 write_db $results/6_0_eco.odb
+set names [open $results/6_0_eco_cells.txt w]
+puts $names [join $changed_names \n]
+close $names
 file copy -force $source_dir/5_route.sdc $results/5_route.sdc
 file copy -force $source_dir/6_1_fill.sdc $results/6_1_fill.sdc

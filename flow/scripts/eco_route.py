@@ -89,16 +89,60 @@ def release(net, pins):
         pin.connect(net)
 
 
+# A kept wire on M1 or M2 across a changed cell can block the access to
+# its pins, which the router can't mend while the wire is held: on this
+# top every marker of a first route lay on such a cell. Those nets are
+# routed again instead of held.
+with open(os.path.join(results, "6_0_eco_cells.txt")) as names:
+    changed = [name for name in names.read().split("\n") if name]
+pin_layers = {"M1", "M2"}
+bin_size = 10 * block.getDbUnitsPerMicron()
+cell_bins = {}
+for name in changed:
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"the changed cell {name} is not in the database")
+    box = inst.getBBox()
+    for i in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
+        for j in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
+            cell_bins.setdefault((i, j), []).append(box)
+
+
+def shape_layers(shape):
+    if not shape.isVia():
+        return {shape.getTechLayer().getName()}
+    via = shape.getTechVia() or shape.getVia()
+    return {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+
+
+def crosses_changed_cell(wire):
+    for shape in held_shapes(wire):
+        if not shape_layers(shape) & pin_layers:
+            continue
+        for i in range(shape.xMin() // bin_size, shape.xMax() // bin_size + 1):
+            for j in range(shape.yMin() // bin_size, shape.yMax() // bin_size + 1):
+                for box in cell_bins.get((i, j), ()):
+                    if shape.xMin() < box.xMax() and shape.xMax() > box.xMin() and \
+                       shape.yMin() < box.yMax() and shape.yMax() > box.yMin():
+                        return True
+    return False
+
+
 held = {}
 routed = {}
+crossing = 0
 for net in block.getNets():
     if net.isSpecial():
         continue
+    if net.getWire() is not None and crosses_changed_cell(net.getWire()):
+        odb.dbWire_destroy(net.getWire())
+        crossing += 1
     if net.getWire() is not None:
         held[net.getName()] = (net, hold(net))
     elif len(net.getITerms()) + len(net.getBTerms()) > 1:
         routed[net.getName()] = net
-info(830, f"ECO holds {len(held)} routed nets as fixed wiring and routes {len(routed)} nets")
+info(830, f"ECO holds {len(held)} routed nets as fixed wiring and routes {len(routed)} nets, "
+          f"{crossing} of them kept nets across the {len(changed)} changed cells")
 if not routed:
     fail("no net is left to route")
 
@@ -127,12 +171,12 @@ if os.environ.get("FASTROUTE_TCL"):
     tcl("source $::env(FASTROUTE_TCL)")
 else:
     tcl("set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)")
+# The guides of the ECO's incremental global route stay in its session,
+# so the routed nets get new guides here, and released nets get theirs by
+# an incremental global route.
+tcl(f"global_route -congestion_report_file {reports}/eco_congestion.rpt "
+    f"-congestion_iterations 30 -allow_congestion -verbose")
 for round_number in range(1, routes + 1):
-    # The guides of the incremental global route stay in the ECO's
-    # session, so the routed nets get new guides here, around the held
-    # wiring.
-    tcl(f"global_route -congestion_report_file {reports}/eco_congestion_{round_number}.rpt "
-        f"-congestion_iterations 30 -allow_congestion -verbose")
     drc_report = os.path.join(reports, f"eco_route_drc_{round_number}.rpt")
     tcl(f"detailed_route -output_drc {drc_report} -output_maze {results}/eco_maze.log "
         f"-droute_end_iter {os.environ['PBUF_ECO_ROUTE_ITERATIONS']} -verbose 1")
@@ -143,6 +187,7 @@ for round_number in range(1, routes + 1):
     released = [name for name in names if name in held]
     if not released:
         fail(f"route {round_number} left {markers} markers on no held net")
+    tcl("global_route -start_incremental")
     for name in released:
         net, (wire, pins, length) = held.pop(name)
         release(net, pins)
@@ -151,6 +196,7 @@ for round_number in range(1, routes + 1):
     for net in routed.values():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
+    tcl("global_route -end_incremental -allow_congestion")
     info(833, f"ECO releases {len(released)} held nets named in markers and routes "
               f"{len(routed)} nets again")
 
