@@ -10,207 +10,383 @@ Apricot-PBUF Integration Notes
 1 Slice
 =======
 
-Apricot-PBUF is one ingress slice of the packet buffer, placed 16 times on
-the chip, one per ingress pipe. Each slice is a hardened block, ``pbuf_top``,
-that contains four placements of the hardened bank partition ``pbuf_bank``.
-Each slice has separate clock and reset inputs and a 4 KB APB space. Its
-function, floorplan and budgets are given in the Apricot-PBUF Specification,
-and its ports and registers in the Apricot-PBUF Interface Specification.
+Apricot-PBUF is one ingress slice of the packet buffer, and the chip places
+it 16 times, one per ingress pipe. The slice is the hardened block
+``pbuf_top``, which contains four placements of the hardened bank partition
+``pbuf_bank`` and seven macros of its own, 39 SRAM macros in all. Its
+function, floorplan and budgets are given in the Apricot-PBUF
+Specification, and its ports, registers and ordering rules in the
+Apricot-PBUF Interface Specification.
 
-Each figure here names its source, which is a bench run of the top-level
-testbench, a unit bench, a model or a flow run, or is marked as planned or
-derived. Both levels have been placed, and neither has a clock tree or
-routing from a completed flow run. No view listed here has been built from
-this revision.
+Both levels are routed and pass their whole sign-off run (SIGNOFF PASS).
+The partition is that of flow run ``bank_route_1``. The top is that of flow
+run ``pbuf_top_route_3`` after its ECO stage, flow run ``pbuf_top_eco_1``,
+and every top figure below comes from that layout. The main figures of the
+slice are given in the following table.
+
+================================ ==================================== ======================================
+Figure                           Value                                Source
+================================ ==================================== ======================================
+Outline                          197.694 x 395.820 um                 top abstract, ``pbuf_top_eco_1``
+Placed cells                     52,414 top, 17,094 per partition,    sign-off runs of both levels,
+                                 120,790 in the slice                 ``make slice-check``
+Setup and hold, worst mode       +28.8 ps (SS), +2.1 ps (FF)          top sign-off, ``pbuf_top_eco_1``
+Flat setup and hold              +21.7 ps (SS), +2.6 ps (FF)          flow run ``flat_timing``
+Power, workload run              284.5 mW, of which 4 x 54.4 mW in    top sign-off, ``pbuf_top_eco_1``
+                                 the partitions
+Power of 16 slices               about 4.55 W                         derived
+================================ ==================================== ======================================
+
+The RAM models are abstract and typical-only, so the timing of paths that
+touch a RAM, the power and the IR drop are estimates.
 
 2 Hand-off Views
 ================
 
-The Makefile builds the views in the following table from a clean checkout.
+``make handoff`` (``flow/handoff.mk``) gathers the views into
+``build/handoff/`` with a manifest of every file, its SHA-256, the commit
+and whether the tree was clean. It first checks that each input is the one
+that sign-off judged, and stops on a missing or changed input. Flow run
+``handoff_views`` ran it and collected 30 files. The views of each level are
+given in the following table.
 
-======= =========================== =========================================================
-View    Levels                      Content
-======= =========================== =========================================================
-GDS     ``pbuf_bank``, ``pbuf_top`` Layout, the top with the four partitions in place
-LEF     ``pbuf_bank``, ``pbuf_top`` Abstract with outline, pins, supply pins and obstructions
-Liberty ``pbuf_bank``, ``pbuf_top`` Timing model at SS and FF, one corner per file
-Netlist ``pbuf_bank``, ``pbuf_top`` Verilog after scan stitching and the last ECO
-SPEF    ``pbuf_bank``, ``pbuf_top`` Extracted parasitics at each corner
-SDC     ``pbuf_bank``, ``pbuf_top`` Constraints of ``func``, ``shift`` and ``mbist``
-Reports slice                       Flat timing, MBIST simulation log and chain report
-======= =========================== =========================================================
+======= =========================== ================================================================
+View    File                        Content
+======= =========================== ================================================================
+LEF     ``NAME.lef``                Outline, pins, supply pins and obstructions
+Liberty ``NAME_slow.lib``,          Timing model of one corner each, written with the global
+        ``_fast.lib``,              derates at 1.0
+        ``_typical.lib``
+Netlist ``NAME.v``                  Final netlist, after scan stitching and, at the top, the ECO
+SPEF    ``NAME.spef``               Extracted parasitics, one file for every corner
+SDC     ``NAME_func.sdc``,          Constraints of each mode, with the interface file joined
+        ``_mbist.sdc``,
+        ``_shift.sdc``
+GDS     ``NAME.gds``                Layout. The top's GDS holds four copies of the partition.
+======= =========================== ================================================================
 
-3 Clocks and Resets
+The chip needs the views of ``pbuf_top``. Those of ``pbuf_bank`` are the
+views with which the top was built and timed, and its GDS is already merged
+into the top's.
+
+The reports of the slice are the flat timing summary and its six mode and
+corner reports, the MBIST simulation log of ``make mbist-faults`` and the
+chain reports of both final databases.
+
+One SPEF serves the slow, fast and typical corners at each level, because
+the kit's extraction rules hold a single process corner. Sign-off's SS, TT
+and FF extractions are identical, and the corners differ only in their cell
+libraries.
+
+Two gaps separate the slice's Liberty from flat timing, as flow run
+``handoff_views`` measured on ports of every edge. Both must be allowed for
+in chip timing.
+
+* No derate on setup and hold arcs. The views are written with the derates
+  at 1.0, so that the chip derates the slice as it does every cell. A chip
+  SDC derates cell and net delays, which covers the clock-to-output arcs,
+  but OpenSTA derates timing checks only with ``-cell_check``. Without it
+  the slice's input checks are 8.6 to 48.2 ps optimistic for setup at SS
+  and 13.2 to 22.6 ps optimistic for hold at FF against flat timing.
+* Output wire folded into pin capacitance. The view lumps the top's net
+  from each output buffer to its pin into the pin capacitance and leaves
+  its resistance out of the arc. At SS the view gives the north and south
+  outputs about 34 to 41 ps early, and ``in_ready`` and ``rd_data`` about 4
+  to 15 ps early. This is safe for hold and unsafe for setup.
+
+Neither gap was measured in a chip-level run, and the views were not read
+by a chip-level flow.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The slice abstract is a ``CLASS BLOCK`` of 197.694 x 395.820 um, twice as
+tall as wide, with its origin at the lower left corner. It obstructs M1 to
+M9 over the whole outline, so the chip routes no signal across it. Inside,
+the partitions route M1 to M6, the top routes M2 to M7, and M8 and M9 carry
+the supply grid. The four partitions are placed as given in the following
+table, from the top's final database.
+
+=========== ================== =========== ===============
+Instance    Origin (um)        Orientation Port edge faces
+=========== ================== =========== ===============
+``u_bank0`` (0, 275.400)       R0          south
+``u_bank1`` (103.680, 275.400) R0          south
+``u_bank2`` (0, 0)             MX          north
+``u_bank3`` (103.680, 0)       MX          north
+=========== ================== =========== ===============
+
+The abstract has no SYMMETRY statement. Edges below are those of the slice
+placed in R0.
+
+3.2 Signal pins
+---------------
+
+The 1,659 signal pins lie on the four edges and alternate between the two
+layers of their edge. The counts
+in the following table were read from the slice LEF of flow run
+``handoff_views`` by ``flow/scripts/risk_pins.py``.
+
+===== ====== ==== ================================== ================================================
+Edge  Layers Pins Span along the edge (um)           Ports
+===== ====== ==== ================================== ================================================
+West  M4, M6 265  y 121.4 to 274.4                   ``in_valid``, ``in_ready``, ``in_data``,
+                                                     ``in_sop``, ``in_eop``, ``in_copies``
+East  M4, M6 1208 y 121.4 to 274.4                   ``req_*``, ``rd_*``, ``span_*``, groups 0 to 3
+                                                     from north to south
+North M3, M5 102  x 95.0 to 102.7                    ``qm_*`` on the west side, then ``pclk``,
+                                                     ``presetn`` and the APB
+South M3, M5 84   x 95.0 to 102.7                    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                                                     ``scan_in[39:0]``, ``scan_out[39:0]``
+===== ====== ==== ================================== ================================================
+
+West and east pins lie within the band of the top region, because the top
+crosses a partition only on M7. North and south pins lie in the 9.666 um
+channel between the west and east partitions. The clock pins are ``clk`` on
+the south edge (M3, x = 98.721 um) and ``pclk`` on the north edge (M5, x =
+96.444 um).
+
+3.3 Supply pins and bumps
+-------------------------
+
+VDD and VSS are pins on M9, as straps 1.6 um wide over the full height of
+the slice. VDD has 27 straps and VSS 28, each rail every 7.2 um. The supply
+enters at bump points on these straps. Sign-off's IR check of the top
+placed 50 VDD bumps at (10 + 40i, 10 + 40j) um and 50 VSS bumps at
+(30 + 40i, 30 + 40j) um from the slice origin (i from 0 to 4, j from 0 to
+9), each with a 16 um pad that feeds every strap of its rail under it
+(``flow/scripts/bump_sources.py``). A chip bump map with a coarser pitch or
+other positions changes the top's drop and must be checked again.
+
+3.4 IR drop
+-----------
+
+The static drop limit of the slice is 3% of the supply, shared as 0.5% in
+each partition and 2.5% in the top. The drop of the chip's grid up to the
+bump points comes on top of it. The measured drops are given in the
+following table, from the IR check of each level's whole sign-off run with
+the activity of the workload run and from ``make slice-check``, which adds
+the top's drop at each partition copy's supply pins to the partition's
+worst drop.
+
+========= ==== ========== ===== ============================================
+Level     Rail Worst drop Limit Run
+========= ==== ========== ===== ============================================
+Partition VDD  0.221%     0.5%  partition sign-off, ``bank_route_1``
+Partition VSS  0.217%     0.5%  partition sign-off, ``bank_route_1``
+Top       VDD  2.420%     2.5%  top sign-off, ``pbuf_top_eco_1``, at u_bank1
+Top       VSS  2.025%     2.5%  top sign-off, ``pbuf_top_eco_1``, at span
+                                log 3
+Slice     VDD  2.641%     3%    ``make slice-check``, at u_bank1's pins
+Slice     VSS  2.184%     3%    ``make slice-check``, at u_bank2's pins
+========= ==== ========== ===== ============================================
+
+The top's VDD drop uses 97% of its share, and a partition draws 54.4 mW
+against the planned 33 mW.
+
+4 Clocks and Resets
 ===================
 
-The slice needs the clock and reset inputs in the following table.
+4.1 Clocks
+----------
 
-========================== ================================================================
-Input                      Requirement
-========================== ================================================================
-``clk``                    1.0 GHz in ``func`` and ``mbist``, 100 MHz in ``shift``, on the
-                           south edge
-``pclk``                   100 MHz, asynchronous to ``clk`` except in ``shift``, on the
-                           north edge
-``rst_n``                  Active low, any timing, held for at least eight ``clk`` cycles
-                           with ``clk`` running
-``presetn``                Active low, any timing, held for at least four ``pclk`` cycles
-                           with ``pclk`` running
-``scan_en``, ``test_mode`` 0 outside scan test, 1 throughout scan shift
-========================== ================================================================
+The slice needs the clocks in the following table.
 
-Both resets are synchronized inside the slice through two flops, for
-assertion and release alike, because no ASAP7 scan flop has an asynchronous
-reset. The clock must therefore run while its reset is held. Each domain can
-be reset alone, and the effect of each is given in the Apricot-PBUF
-Specification, section 3.3. The port timing around each reset is given in
-the Apricot-PBUF Interface Specification, section 7. In ``shift`` the tester
-drives ``clk`` and ``pclk`` with the same waveform.
+======== ======================================= ===========================================
+Clock    Period                                  Relation
+======== ======================================= ===========================================
+``clk``  1.0 ns in ``func`` and ``mbist``, 10 ns Asynchronous to ``pclk`` except in
+         in ``shift``                            ``shift``
+``pclk`` 10 ns in every mode                     In ``shift`` the tester drives both from
+                                                 one waveform
+======== ======================================= ===========================================
 
-The core reset must reach the egress groups together with the slice. At a
-core reset the groups must discard their reads outstanding, which never
-return, and their span records of packets stored before the reset. The slice
-drops such a record only while the free-list fill runs, and a later one can
-credit a page of a new packet.
+The slice's own clock trees start at its ``clk`` and ``pclk`` pins. The
+top's tree balances the partitions' clock pins, allowing for their own
+insertion delay, against the top registers (Apricot-PBUF Specification,
+section 16.6). The following table gives the clock
+tree paths of the slice views, in ps, rise and fall, and the clock latency
+of the top's sign-off run (``pbuf_top_eco_1``), which includes the 5%
+derate and a ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-The top clock tree starts at the centre of the top region and balances the
-partitions' clock pins against the top registers. The slice's clock insertion
-delay is given by its Liberty model once it has been built.
+======== ====== ================== ================== ======================
+Clock    Corner View minimum       View maximum       Sign-off latency
+======== ====== ================== ================== ======================
+``clk``  SS     112.4, 121.2       426.1, 462.7       388.2
+``clk``  FF     80.5, 86.7         132.1, 151.0       254.7
+``pclk`` SS     98.6, 106.9        112.6, 121.5       135.1
+``pclk`` FF     71.3, 76.3         83.1, 89.4         87.2
+======== ====== ================== ================== ======================
 
-4 Abstracts
-===========
+The slow figures of the views are those of flow run ``handoff_views``, and
+the fast ones were read from the fast view of the same run. The fast view's
+``clk`` maximum is below the partition's own fast insertion delay (165.7 ps
+rise in its fast view), so it leaves out the partitions' registers, while
+the slow view's maximum includes them. The cause was not investigated, and
+until it is, chip timing at the fast corner must not take the fast view's
+``clk`` maximum as the slice's latest register. The top's clock skew is 85
+ps at the slow corner.
 
-One partition abstract serves all four placements. The abstracts contain the
-items in the following table.
+4.2 Resets
+----------
 
-=================== ============================== ==========================================
-Item                Partition                      Top
-=================== ============================== ==========================================
-Outline             94.014 x 120.420 um            197.694 x 395.820 um
-Signal pins         629 on the port edge, M3 and   1,659 on four edges, M4 and M6 on west and
-                    M5                             east, M3 and M5 on north and south
-Supply pins         VDD and VSS on the M6 straps   VDD and VSS on M9 over the die, not yet
-                                                   laid out as bumps
-Routing obstruction M1 to M6 over the outline      M1 to M7 over the outline
-Placements          R0 (north row), MX (south row) one per ingress pipe
-=================== ============================== ==========================================
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``presetn``
+for ``pclk``, which the slice synchronizes through two flops for assertion
+and release alike. Each reset must be held for the cycles given in the
+following table, with its clock running, and can be applied and released in
+any order relative to the other.
 
-The outlines are those of the flow runs ``bank_place_24`` and
-``pbuf_top_floorplan_1``. All partition inputs are registered on entry and
-all outputs come from flops. The Liberty model of the partition therefore
-holds only register timing at its pins. The partition's supply pins on M6
-are reached by vias from the top's M7 straps, which the M8 and M9 straps
-feed. The top crosses a partition only on M7. The placed top used views of
-the partition at a queue depth of 16, and the views for sign-off must come
-from the routed partition.
+=========== ================================= ==========================================================
+Reset       Hold                              Ports after release
+=========== ================================= ==========================================================
+``rst_n``   8 ``clk`` cycles or more          ``req_ready`` and ``span_ready`` are 1 from the third
+                                              ``clk`` edge after the release, ``in_ready`` once the
+                                              free-list fill has ended, 138 cycles after the release
+``presetn`` 4 ``pclk`` cycles or more         ``pready`` rises once the first status snapshot has
+                                              arrived, within 7 ``pclk`` cycles
+=========== ================================= ==========================================================
 
-5 Scan
-======
+At power-up both resets are asserted together and released in either
+order. An MBIST start must follow the release of both, and the run time of
+section 6 assumes that ``in_ready`` has risen. What each reset does alone is
+given in the following table (Apricot-PBUF Specification, section 3.3).
 
-The slice has 40 scan chains, eight in each partition and eight at the top,
-with ``scan_in[39:0]`` and ``scan_out[39:0]`` on the south edge. The chains
-shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and each chain is
-within 10% of the mean length of its level. The top's chains are the longer
-ones and set the length of a load (section 9). The bits, lengths and lockup
-latches of each chain are given in the Apricot-PBUF Specification, section
-10, and the tester rules for shift in the Apricot-PBUF Interface
-Specification, section 2.4. The chain report (``make chain-report`` and
-``make chain-report-top``) gives each chain's length, order and polarity
-from the stitched database. Capture is not a separately signed-off mode, and
-no test patterns have been generated.
+=========== ========================================== ============================= =========================
+Reset alone Lost                                       Kept                          Ports
+=========== ========================================== ============================= =========================
+``rst_n``   Every ``clk`` state: stored packets, free  ``CONFIG``, MBIST done and    Traffic ports closed from
+            list, queues, holding buffers, reads       fail bits                     the third edge of the
+            outstanding, span logs, batch table,                                     reset, APB keeps working
+            counters and the MBIST run state
+``presetn`` ``CONFIG`` (back to 64) and the MBIST      Every ``clk`` state, traffic  ``pready`` 0, traffic
+            done and fail bits                         and a run in progress         ports keep working
+=========== ========================================== ============================= =========================
+
+The egress groups must be reset with the slice. At a core reset they discard
+their reads outstanding, which never return, and their span records of
+packets stored before it. The slice drops such a record only while the
+free-list fill runs, and a later one can credit a page of a new packet.
+
+5 Port Budgets
+==============
+
+The chip's paths to and from the slice pins must fit the external delays in
+the following table, which the slice constraints take from the
+Apricot-PBUF Specification, section 13.1. The minimum external delay is 0
+for hold.
+
+===== =========================== ===================== =================
+Edge  Ports                       External delay        Left in the slice
+===== =========================== ===================== =================
+West  ``in_*``                    400 ps                570 ps
+East  ``req_*``                   500 ps                470 ps
+East  ``rd_*``                    550 ps                420 ps
+East  ``span_*``                  450 ps                520 ps
+North ``qm_*``                    450 ps                520 ps
+North APB                         4 ns of 10 ns         5.97 ns
+South ``scan_*``, ``test_mode``   2 ns of 10 ns, shift  7.97 ns
+===== =========================== ===================== =================
+
+The slice is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
+on each output. All outputs in ``clk``, the ready outputs included, come from
+flops. Inside the slice each partition crossing gives the top 600 ps and the
+partition 400 ps. The constraints of each mode and their timing exceptions
+are given in the Apricot-PBUF Specification, section 13.3.
 
 6 Memory BIST
 =============
 
-The memory test runs March C- on all 39 macros at 1.0 GHz and is controlled
-from APB. One run is allowed per core reset. The steps in the following
-table run it and return the slice to traffic.
+The memory test runs March C- on all 39 macros at 1.0 GHz under APB control.
+One run is allowed per core reset. A start written after done without a core
+reset in between is ignored, and so is a start that reaches ``clk`` while
+the core is in reset. Neither gives an APB error. The steps in the following
+table run the test and return the slice to traffic.
 
-==== =================================================== =======================================================
-Step Access                                              Result
-==== =================================================== =======================================================
-1    Write 0x1 to ``MBIST_CTRL``                         The ports close and the slice drains
-2    Read ``MBIST_STAT`` until bit 1 (done) is 1         Bit 0 (busy) is 0 and bit 2 (fail) gives the result
-3    Read ``MBIST_FAIL0`` and ``MBIST_FAIL1``            One fail bit per macro
-4    Hold ``rst_n`` low for eight ``clk`` cycles or more Done and the fail bits are kept, and the collars return
-                                                         to their functional inputs
-5    Wait for ``in_ready``                               Traffic can start again once ``in_ready`` rises
-                                                         (Apricot-PBUF Interface Specification, section 7)
-==== =================================================== =======================================================
+==== ================================================== ====================================================
+Step Access                                             Result
+==== ================================================== ====================================================
+1    Write 0x1 to ``MBIST_CTRL`` (offset 0x004)         The ports close within a few ``clk`` cycles, and
+                                                        the slice completes the work it has accepted
+2    Read ``MBIST_STAT`` (0x008) until bit 1 (done) is  Bit 0 (busy) is 0, and bit 2 (fail) is the OR of
+     1                                                  the 39 fail bits
+3    Read ``MBIST_FAIL0`` (0x00C) and ``MBIST_FAIL1``   One fail bit per macro (Apricot-PBUF Interface
+     (0x010)                                            Specification, section 9)
+4    Hold ``rst_n`` low for 8 ``clk`` cycles or more    Done and the fail bits are kept, and the collars
+                                                        return to their functional inputs
+5    Wait for ``in_ready``                              Traffic starts again, 138 cycles after the release
+==== ================================================== ====================================================
 
-A start written after done without a core reset in between is ignored, and
-so is a start that reaches ``clk`` while the core is in reset. Neither gives
-an APB error, and ``MBIST_STAT`` reads busy for a few ``pclk`` cycles until
-the refusal has crossed back. A run on an idle slice took 2,640 ``clk``
-cycles in the bench run ``mbist``, against the limit of 10,000. A run started
-in mid-traffic first completes the work already accepted, and took 2,720
-cycles in the bench run ``mbist_traffic``. Every run destroys the stored
-packets.
+A run on an idle slice took 2,640 ``clk`` cycles (2.64 us) from the start
+write to the cycle in which done reads 1, in the bench run ``mbist``,
+against the limit of 10,000. A start in mid-traffic first completes the
+accepted work and took 2,720 cycles in the bench run ``mbist_traffic``. The
+status read back is at most 70 ``clk`` cycles old. Every run destroys the
+stored packets. The fault runs of ``make mbist-faults`` read exactly the
+planted macros' fail bits, in the same 2,640 cycles, on the RTL and on the
+final netlists of both levels (flow run ``mbist_faults``), and ``make
+collar-check`` found every collar within its limit of one mux level on the
+final netlists (flow run ``collar_check``).
 
-7 Port Budgets
-==============
+7 Scan
+======
 
-The chip's paths to and from the slice pins must fit the shares in the
-following table, which are the external delays of the slice constraints. The
-minimum external delay is 0 for hold.
+The slice has 40 scan chains, eight in each partition and eight at the top,
+on ``scan_in[39:0]`` and ``scan_out[39:0]`` of the south edge. They are
+listed in the following table, from the chain reports of the final
+databases that ``make handoff`` collects (flow run ``pbuf_top_eco_1``).
 
-===== ========================= ====================================
-Edge  Ports                     Chip's share of the cycle
-===== ========================= ====================================
-West  ``in_*``                  400 ps
-East  ``req_*``                 500 ps
-East  ``rd_*``                  550 ps
-East  ``span_*``                450 ps
-North ``qm_*``                  450 ps
-North APB                       4 ns of the 10 ns ``pclk`` cycle
-South ``scan_*``, ``test_mode`` 2 ns of the 10 ns cycle in ``shift``
-===== ========================= ====================================
+=========== ================== =================== ============== ======================================
+Level       Scan inputs        Scan outputs        Length (flops) Output
+=========== ================== =================== ============== ======================================
+``u_bank0`` ``scan_in[7:0]``   ``scan_out[7:0]``   409 to 410     Inverted on chains 0, 2, 4, 5 and 7
+``u_bank1`` ``scan_in[15:8]``  ``scan_out[15:8]``  409 to 410     As ``u_bank0``, bit for bit
+``u_bank2`` ``scan_in[23:16]`` ``scan_out[23:16]`` 409 to 410     As ``u_bank0``, bit for bit
+``u_bank3`` ``scan_in[31:24]`` ``scan_out[31:24]`` 409 to 410     As ``u_bank0``, bit for bit
+top         ``scan_in[39:32]`` ``scan_out[39:32]`` 875 to 876     Inverted on every chain but 35
+=========== ================== =================== ============== ======================================
 
-The slice is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
-on each output. All outputs in ``clk``, the ready outputs included, come
-from flops. The constraints of each mode and their timing exceptions are
-given in the Apricot-PBUF Specification, section 13.3.
+The chains shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and both
+resets held high. One load of the slice takes 876 shift cycles, or 8.8 us.
+A chain of odd length returns the complement of the stream shifted in,
+because every scan flop drives its successor from QN. Top chain 35 ends in
+the 149 ``pclk`` flops behind the slice's one ``clk`` to ``pclk`` lockup
+latch. A change of ``scan_en`` must come at least one 10 ns shift cycle
+before the first edge that must see it (Apricot-PBUF Interface
+Specification, section 2.4). The shift simulation of the final netlists
+flushed all 40 chains in 1,132 cycles (flow run ``pbuf_top_eco_1``).
+Capture is not a signed-off mode, and no test patterns have been generated.
 
-8 Power
-=======
+8 Known Weaknesses
+==================
 
-The supplies VDD and VSS enter at bump points on M9, 40 um apart or less.
-The static drop within the slice is held to 3% of the supply, shared as 0.5%
-in the partitions and 2.5% in the top, and the chip's drop up to the bump
-points comes on top of it. At about 3 W/mm2 over the partitions, a partition
-draws about 33 mW, of which 24 mW is the macro estimate. The top draws about
-17 mW, which is 10 mW of macros and about 7 mW of logic at the partition's
-power per cell. A slice draws about 150 mW (derived). The flow's static drop
-estimate of the partition, at an assumed activity, puts it at about twice
-the planned power (Apricot-PBUF Specification, section 12.3), so the slice
-figure is not yet confirmed.
+The items in the following table are open, or met with little margin, in
+the layout that is handed off.
 
-9 Figures
-=========
-
-The figures in the following table are those that matter to the chip team,
-with their source.
-
-================================== ====================================== ============================================
-Figure                             Value                                  Source
-================================== ====================================== ============================================
-Cells, partition                   15,115 placed without taps, 21,000     flow run ``bank_place_24``
-                                   planned
-Cells, top                         43,509 synthesized, 17,000 planned     flow run ``pbuf_top_place_1``
-Cells, slice                       104,001 synthesized, 101,000 planned   Apricot-PBUF Specification, section 13.4
-Standard-cell area, partition      2,354.3 um2 without taps               flow run ``bank_place_24``
-Partition outline                  94.014 x 120.420 um                    flow run ``bank_place_24``
-Die outline                        197.694 x 395.820 um                   flow run ``pbuf_top_floorplan_1``
-Partition utilization, placed      55.7% with halos, 56% planned          flow run ``bank_place_24``
-Power density over the partitions  about 3 W/mm2                          planned
-Slice power                        about 150 mW                           derived
-Bump pitch                         40 um or less                          derived
-Write and read rate                1,000 and 3,000 cells per 1,000 cycles bench run ``workload``
-Reclaim rate, ingress idle         1,693 pages per 1,000 cycles           bench run ``reclaim``
-Read latency                       six cycles                             bench run ``latency``
-MBIST run on an idle slice         2,640 ``clk`` cycles                   bench run ``mbist``
-Sustained rates by packet length   Apricot-PBUF Specification, section 6  budget model and bench runs
-Scan chain length, partition       409 to 410 flops in each of 8 chains   flow run ``bank_place_24``
-Scan chain length, top             875 to 876 flops in each of 8 chains   flow run ``pbuf_top_place_1``
-Shift cycles for one load          876, or 8.8 us at 100 MHz              Apricot-PBUF Specification, section 10.1
-================================== ====================================== ============================================
+============================ ==============================================================================
+Item                         State
+============================ ==============================================================================
+Top hold margin              Hold is met by 2.1 ps at the fast corner (2.6 ps flat), on a span-log input
+                             register fed from ``span_pages[4]``.
+ECO router                   On flow run ``pbuf_top_eco_1`` the ECO's router stopped twice on a scan pin
+                             without access point (DRT-1231) and its last route ended with 1,770 markers
+                             of its own. Sign-off's fresh check of the same wires found none. The cause
+                             was not found.
+Liberty gaps                 No derate on setup and hold arcs, and the output wire folded into the pin
+                             capacitance (section 2).
+Fast clock view              The fast view's ``clk`` maximum leaves out the partitions' registers
+                             (section 4.1).
+Top IR share                 The top's VDD drop is 2.42% against 2.5%, with bumps every 40 um.
+RAM models                   Timing, power and drop of the RAMs rest on abstract, typical-only models.
+DRC and LVS                  The kit's DRC deck ran on 36 of the partition's 130 windows and 160 of the
+                             top's 800. ASAP7 has no LVS deck, so LVS traced metal to cell pins without
+                             device extraction.
+Scan                         The top has no lockup latch where a chain changes clock-gate branch within
+                             ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
+                             signed off.
+Risks as built               The collar muxes in the partition's slice channels, the six-cycle read and
+                             the reclaim read-modify-writes on the page-table RAMs are measured in the
+                             Apricot-PBUF Specification, section 16.7.
+============================ ==============================================================================

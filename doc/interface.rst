@@ -237,11 +237,13 @@ request's tag on ``rd_tag``, except across a core reset.
 5.2 Latency
 -----------
 
-A request that meets no other request for its bank, from any group, queued or
-granted, returns in exactly six cycles. If it is accepted at edge 0,
+A request returns in exactly six cycles when it meets no other request for
+its bank, from any group, queued or granted, and no earlier request of its
+own group still waits in another bank's queue. If it is accepted at edge 0,
 ``rd_valid`` is sampled at edge 6. Other requests wait in the bank's queue
-for the group, and their latency is longer. A waiting request at the head of
-its queue is granted within four cycles.
+for the group, and their latency is longer, because each bank grants one
+group and each group receives one grant in a cycle. A waiting request at the
+head of its queue is granted within four cycles.
 
 5.3 Order
 ---------
@@ -464,15 +466,19 @@ table says so.
 | Read requested in the cycle of the | Not allowed. The data returned is undefined.                   |
 | page's ``qm_valid``, or before     |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Two groups request the same bank   | One is granted in that cycle and the other waits in its queue. |
-| in one cycle                       | Which goes first is free. A request at the head of its queue   |
-|                                    | is granted within four cycles, and the waiting request's       |
-|                                    | latency exceeds six cycles.                                    |
+| Two groups request the same bank   | At most one is granted in that cycle and the other waits in    |
+| in one cycle                       | its queue. One is granted unless both groups receive a grant   |
+|                                    | of another bank in that cycle. Which goes first is free. A     |
+|                                    | request at the head of its queue is granted within four        |
+|                                    | cycles, and the waiting request's latency exceeds six cycles.  |
 +------------------------------------+----------------------------------------------------------------+
 | Two groups read the same cell      | Both receive the same data. The order of the returns is free.  |
 +------------------------------------+----------------------------------------------------------------+
 | One group reads from two banks     | The returns may come back in either order, and tags tell them  |
 |                                    | apart. Returns of one group from one bank keep request order.  |
+|                                    | A request can wait behind the group's earlier request in       |
+|                                    | another bank's queue, although no other group reads its bank,  |
+|                                    | because the group receives at most one grant per cycle.        |
 +------------------------------------+----------------------------------------------------------------+
 | More than 64 reads outstanding in  | Not allowed. Returns are then undefined.                       |
 | a group, or a tag used twice       |                                                                |
@@ -508,8 +514,8 @@ table says so.
 | reclaim access pending or in       | lost.                                                          |
 | flight                             |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Writer and reclaim on one          | The writer wins. Reclaim retries unchanged in the next cycle.  |
-| page-table macro in one cycle      |                                                                |
+| Writer and reclaim on one          | The writer wins. Reclaim retries unchanged in each following   |
+| page-table macro in one cycle      | cycle until the writer leaves that macro free.                 |
 +------------------------------------+----------------------------------------------------------------+
 | Page freed and allocated again     | The freeing access writes nothing. The page enters the free    |
 |                                    | list after reclaim's last access to its entry, and the writer  |
@@ -648,6 +654,10 @@ Specification, section 16.1).
 +-------------------+-------------------------------------------------------------------+
 | Write in the      | A write driven in the same cycle as the grant of a read of its    |
 | grant cycle       | page is returned by that read.                                    |
++-------------------+-------------------------------------------------------------------+
+| Write after the   | A write driven in a later cycle than the grant of a read of its   |
+| grant cycle       | page is not returned by that read, which returns the data written |
+|                   | before it.                                                        |
 +-------------------+-------------------------------------------------------------------+
 | Repeated writes   | When a page is written again while its earlier write is still     |
 |                   | held, a read returns the newest data, and the macro ends with the |

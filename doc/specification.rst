@@ -1865,7 +1865,213 @@ buffers, repairs slew and capacitance with a 20% margin and hold with a
 hierarchical run. The summed drop of both levels is 2.64% on VDD and
 2.18% on VSS against 3% (``make slice-check``).
 
-16.7 Not yet measured
+16.7 Known risks as built
+-------------------------
+
+Three risks were named before layout: the collar muxes on the 256-bit RAM
+inputs in the partition's slice channels, the read pipeline across both
+levels, and the reclaim read-modify-writes against the writer's entry
+writes on the page-table RAMs. Their state in the routed partition of flow
+run ``bank_route_1`` and the routed top of flow run ``pbuf_top_eco_1`` is
+given below.
+
+The timing figures come from ``flow/scripts/risk_timing.tcl``, one OpenSTA
+session per level, mode and corner on the final netlists and extracted
+parasitics of both levels' whole sign-off runs, with the ``func``
+constraints, propagated clocks and 5% OCV. The partition is timed alone
+with its own constraints, the top alone through the partition's Liberty
+view, and the slice flat as ``make flat-timing`` reads it. Each figure is
+the worst slack over the endpoints named, setup at SS and hold at FF, in
+ps. The cell and wire figures come from ``flow/scripts/risk_density.py`` on
+the final databases of the same runs. Paths that touch a RAM rest on its
+typical-only model and are estimates. The figures can be made again on a
+later build with the following commands.
+
+.. code-block:: text
+
+   RISK_LEVEL=bank RISK_MODE=func RISK_CORNER=SS RISK_REPORT=bank_SS.txt \
+     sta -no_init -exit flow/scripts/risk_timing.tcl
+   openroad -python -exit flow/scripts/risk_density.py bank \
+     build/flow/pbuf_bank/results/asap7/pbuf_bank/base/6_final.odb bank_density.txt
+
+``RISK_LEVEL`` is ``bank``, ``top`` or ``flat``, and the density script
+takes ``top`` with the top's ECO database.
+
+16.7.1 Collar muxes in the slice channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank RAM input passes one collar select. The partition's worst setup
+path, as its sign-off run reports it, ends at a RAM write data pin and starts at the
+collar select register ``mbist_run_q``, whose buffer tree reaches the
+collar selects of all 592 address, enable and data pins of the eight RAMs.
+The MBIST logic is that register and the partition's controller
+(``u_mbist``). The worst functional path
+is the read address, from the input register ``rq_page_q`` through the
+queue-or-bypass select and the row address select to ``addr_in``. The worst
+slack at the RAM pins (``addr_in``, ``ce_in`` and ``we_in``, and ``wd_in``
+for write data) is given in the following table, with the pins of one
+partition.
+
+========================================= ==== =============== ===============
+Endpoints                                 Pins Partition alone Flat
+========================================= ==== =============== ===============
+RAM address and enables                   80   +152.0, +54.6   +156.3, +55.6
+RAM write data                            512  +145.8, +34.6   +150.2, +34.6
+RAM inputs, paths from the MBIST logic    592  +145.8, +54.6   +150.2, +55.6
+RAM inputs, paths from functional logic   592  +152.0, +34.6   +156.3, +34.6
+Read data register from the RAM read data 256  +557.4, +169.0  +568.4, +179.9
+========================================= ==== =============== ===============
+
+The worst hold at the RAM pins, +34.6 ps, is on write data from a
+holding-buffer entry register. The RAM clock pins are fed ahead of the
+registers (section 16.4), which keeps these hold margins without delay
+cells.
+
+The cell area and routed wire in each region of the partition are given in
+the following table. Placeable area leaves out the 2 um macro halos, and
+the cell area counts taps and leaves out fill. Wire use is the routed
+signal wire over the tracks of the region between the macro faces, with the
+power straps not counted, which take about a quarter of the M5 tracks
+(section 12.1).
+
+============================= ========= ========= =========== ====== ====== =============
+Region                        Placeable Cell area Utilization M3 use M5 use Scan and BIST
+                              (um2)     (um2)                               wire, worst
+                                                                            layer
+============================= ========= ========= =========== ====== ====== =============
+Channel, slice 0 (lower west) 336.3     204.4     60.8%       50.2%  44.2%  2.5% of M3
+Channel, slice 1 (lower east) 336.3     196.3     58.3%       50.0%  45.2%  2.3% of M3
+Channel, slice 2 (upper west) 336.3     184.3     54.8%       39.2%  19.0%  2.0% of M3
+Channel, slice 3 (upper east) 336.3     175.9     52.3%       37.0%  20.5%  1.7% of M3
+Port-edge strip               2,908.8   1,828.0   62.8%       33.8%  15.4%  2.5% of M3
+============================= ========= ========= =========== ====== ====== =============
+
+Of the 592 cells that drive the RAM input pins, which are the collar
+selects or cells that absorbed them, 590 lie in the four channels and one
+in the strip. Each channel also holds 72 to 83 um2 of holding-buffer cells
+(``u_hold``), and in all 82 to 91 um2 of synthesized logic without a unit
+name and 13 to 24 um2 of repeaters. The channels are less dense than the
+strip, where the request queues lie. The lower channels, which lie between
+the upper RAMs and the strip, carry the most wire, so their M3 and M5 are
+the busiest tracks of the partition, and with the straps about 70% of their
+M5 tracks are taken. Global routing of flow run
+``bank_route_1`` needed three extra iterations and ended without overflow,
+at 54.4% of the derated M3 resources over the whole partition. The flow
+wrote no congestion report by region, so the congestion of the channels
+alone was not measured in global routing.
+
+16.7.2 Read pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The read latency is six cycles (bench run ``latency``), one below the limit
+of seven, and no seventh stage was added. The register stages of section 8
+and their worst slack at each level are given in the following table, as
+setup at SS and hold at FF. The top alone sees the partition only through
+its Liberty view, so stages 3 and 4 are timed in the partition alone and
+flat. The partition alone times its ports against the 600 ps budget of the
+top.
+
+===== ========= =========================================== ===== =============== ============== ==============
+Stage Level     Registers                                   Count Partition alone Top alone      Flat
+===== ========= =========================================== ===== =============== ============== ==============
+0     top       ``u_xbar.g_request[g].u_request``           144   not in level    +63.3, +3.9    +67.4, +4.4
+                ``head_*`` and ``skid_*``
+1     top       ``u_xbar.u_scheduler`` ``bk_rq_*`` and      268   not in level    +167.9, +35.8  +167.9, +35.8
+                ``bk_gnt_*``
+2     partition ``rq_valid_q``, ``rq_page_q``,              268   +147.5, +10.9   +499.7, +27.4  +407.3, +18.0
+                ``rq_tag_q``, ``gnt_valid_q``,                                    at the pins
+                ``gnt_group_q``
+3     partition RAM ``addr_in``, ``ce_in``, ``we_in``       320   +152.0, +54.6   not in level   +156.3, +55.6
+3     partition ``access_valid``, ``take_row``,             64    +344.8, +34.1   not in level   +344.8, +34.1
+                ``access_group``, ``access_tag``,
+                ``u_hold.forward_select``,
+                ``u_hold.forward_valid``
+4     partition ``rd_data``, ``rd_valid``, ``rd_group``,    1,060 +233.3, +28.9   not in level   +237.6, +28.9
+                ``rd_tag``
+5     top       ``u_xbar.g_return[g].u_return``             1,052 +217.1, +29.0   +253.1, +20.2  +253.1, +13.6
+                ``rd_data``, ``rd_valid``, ``rd_tag``             at the outputs
+6     outside   Ports ``rd_valid``, ``rd_data``,            1,052 not in level    +167.9, +40.0  +163.8, +39.5
+                ``rd_tag`` (550 ps budget)
+===== ========= =========================================== ===== =============== ============== ==============
+
+Counts are for the four partitions together. The tightest stage is stage
+0, which the 500 ps budget of ``req_*`` sets: setup +63.3 ps into a
+``head_bank`` register, and hold +3.9 ps (+4.4 ps flat) into a
+``skid_page`` register from ``req_page[1]`` at the zero minimum input delay.
+The partition's placement leaves its own stages at least +147.5 ps of setup
+alone, and the two crossings keep +407.3 ps (stage 2) and +253.1 ps (stage
+5) flat. Flat timing reads the request crossing 92.4 ps tighter than the top
+alone does through the partition view, on the same path from
+``bk_rq_page[87]`` into ``u_bank2``, and the return crossing's hold 6.6 ps
+tighter. How much of these differences comes from the view's check arcs,
+which carry no derate, was not measured.
+
+16.7.3 Reclaim against the writer on the page-table RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rates that the page-table budget of section 6 allows were measured as
+given in the following table. The workload run sends packets of 4 to 16
+cells with three copies, the reclaim run releases a burst of span records
+with ingress idle, and the short run sends single-cell packets, whose
+stated rates are 400 cells written and 1,200 read per 1,000 cycles.
+
+============================================================ =============================== ======================
+Figure                                                       Measured                        Run
+============================================================ =============================== ======================
+Cells written and read per 1,000 cycles, workload            1,000 and 3,000                 bench run ``workload``
+Pages freed per 1,000 cycles, reclaim burst                  1,693 (limit 1,000)             bench run ``reclaim``
+Pages freed per 1,000 cycles, four-page and one-page packets 1,644 and about 500             reclaim unit bench
+Cells written and read per 1,000 cycles, single-cell packets 573 and 1,734                   bench run ``short``
+Pages written near full, single-cell packets                 717 in 1,500 cycles, 64 free    bench run ``short``
+============================================================ =============================== ======================
+
+No bench counts the reclaim requests that the writer refuses, so the share
+of page-table cycles lost to conflicts was not measured. The worst slack of
+the paths around the page-table RAMs is given in the following table, for
+the top alone. Flat timing gives the same figures, because every path lies
+in the top. The lane request registers are ``rc_*`` and ``request_*``, and
+the read and write-queue registers ``read_*``, ``held_*`` and ``push_*``,
+all in ``u_reclaim.u_walk.g_lane[m].u_lane``.
+
+======================================================== ===== ============== ==========================================
+Endpoints                                                Pins  Setup, hold    Worst path
+======================================================== ===== ============== ==========================================
+Page-table RAM address and enables                       20    +274.3, +18.9  Setup from the BIST run state
+                                                                              ``u_mbist.run`` to ``ce_in``
+Page-table RAM write data                                64    +276.6, +17.3  Setup from the writer's ``ptw_page``
+Page-table RAM inputs, paths from the BIST controller    84    +274.3, +24.1
+Page-table RAM inputs, paths from functional logic       84    +276.6, +17.3  Hold from a lane's ``rc_wentry``
+Lane request registers                                   100   +170.9, +15.7
+Lane read and write-queue registers                      192   +88.9, +12.5   Setup from ``rc_page`` through the
+                                                                              allocated map to ``read_allocated``
+Lane registers, paths from the page-table RAM read data  370   +185.4, +163.6
+Lane registers, paths from the writer's entry write      370   +212.7, +82.4  Setup from ``ptw_valid`` through the
+                                                                              refusal to the request register
+Writer page-table registers (``u_writer.ptw_*``)         20    +151.2, +21.1
+Lane scan inputs (SI)                                    370   +741.2, +3.5   Hold from ``held_entry[26]`` to
+                                                                              ``held_entry[24]``
+======================================================== ===== ============== ==========================================
+
+The read-modify-write paths keep at least +88.9 ps of setup, and the
+writer's win over reclaim, which reaches the lane's request register and
+write queue through the grant, keeps +212.7 ps. The tightest figure is hold
+on the lanes' scan hops, +3.5 ps at FF, in ``func`` as in ``shift``, which
+is the second-worst hold endpoint of the top after the +2.1 ps of a
+span-log input.
+
+The 10 um band on the pin side (west) of each page-table RAM was measured
+on the top's final database. Beside RAM 0 it holds 165.8 um2 of cells at
+50.7% utilization, against 19.5% beside RAM 1 and 25.1% over the top region
+less its macros. Of that area, 35.6 um2 are reclaim cells, 10.7 um2 writer
+cells and 5.8 um2 MBIST controller cells, and the rest is synthesized logic
+and repeaters without a unit name. Its routed wire takes 48.3% of the M3
+tracks, against 27.7% over the top region, and scan and BIST nets take 1.3%
+and 2.3% of those tracks. Of the 84 cells that drive the page-table RAM
+inputs, 52 lie in the band beside RAM 0 and 31 in the band beside RAM 1.
+Scan and BIST nets are thus a small part of the routing beside the
+page-table RAMs.
+
+16.8 Not yet measured
 ---------------------
 
 The items in the following table are open or known to be weak.

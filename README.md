@@ -33,7 +33,7 @@ levels (`make flat-timing`), the summed drop of both levels and the Vt mix
 routed netlists. `signoff/pending` and `tb/pending` hold no rows. The
 ECO's router, whose own count ended at 1,770 markers while sign-off's
 fresh check of the same wires is clean, is listed as a known weakness in
-the specification's section 16.7.
+the specification's section 16.8.
 
 RTL freeze is declared at commit a266a46, with the
 outline derived in the specification's section 16.5. Each figure below
