@@ -131,6 +131,33 @@ signoff-top-flow:
 	$(STAGE) top_flow $(MAKE) -j1 top-final
 	$(STAGE) top_eco $(MAKE) -j1 top-eco
 
+# ---- DRC coverage ----------------------------------------------------
+# The drc check reads a fifth of each die's windows, drawn by its seed.
+# Release runs add the drc check alone with further seeds, each in its
+# own folder, and count the windows that the runs cover together.
+DRC_SEEDS    ?= 2 3 4 5
+DRC_WINDOWS   = $(PYTHON_EXE) flow/scripts/drc_windows.py
+
+.PHONY: drc-coverage drc-windows-tests
+
+drc-coverage:
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/pbuf_bank.toml --only drc --seed $$seed -j $(SIGNOFF_BANK_J) \
+	    --out $(SIGNOFF_OUT)/pbuf_bank.drc_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/pbuf_top.toml --only drc --seed $$seed -j $(SIGNOFF_TOP_J) \
+	    --out $(SIGNOFF_OUT)/pbuf_top.drc_seed$$seed || exit 1; \
+	done
+	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_bank/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_bank.drc_seed$(seed)/drc)
+	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_top/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_top.drc_seed$(seed)/drc)
+
+drc-windows-tests:
+	@mkdir -p build/drc_cases/empty
+	@if $(DRC_WINDOWS) build/drc_cases/empty > /dev/null 2>&1; then \
+	  echo "FAIL drc_windows_empty: a run without clips passed"; exit 1; fi
+	@if $(DRC_WINDOWS) build/drc_cases/missing > /dev/null 2>&1; then \
+	  echo "FAIL drc_windows_missing: a missing run passed"; exit 1; fi
+	@echo "ok   drc windows: a run without clips and a missing run both fail"
+
 stage-times-tests:
 	@if $(PYTHON) flow/scripts/stage_times.py tests/cases/stage_times_failed.tsv \
 	  --expect bank_flow signoff_bank > /dev/null 2>&1; then \
@@ -147,5 +174,5 @@ stage-times-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests early \
+ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests
