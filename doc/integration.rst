@@ -18,10 +18,13 @@ function, floorplan and budgets are given in the Apricot-PBUF
 Specification, and its ports, registers and ordering rules in the
 Apricot-PBUF Interface Specification.
 
-Both levels are routed and pass their whole sign-off run (SIGNOFF PASS).
-The partition is that of flow run ``bank_route_1``. The top is that of flow
-run ``pbuf_top_route_3`` after its ECO stage, flow run ``pbuf_top_eco_1``,
-and every top figure below comes from that layout. The main figures of the
+Both levels are routed. The partition, that of flow run ``bank_route_1``,
+passes its whole sign-off run (SIGNOFF PASS). The top is that of flow run
+``pbuf_top_route_3`` after its ECO stage. The layout of the earlier ECO
+stage, flow run ``pbuf_top_eco_1``, passed its whole sign-off run, and
+every top figure below comes from it. The present ECO stage (clean
+rebuild ``rebuild_1``) leaves routing and DRC markers, so the slice as
+the Makefile builds it is not signed off (section 8). The main figures of the
 slice are given in the following table.
 
 ================================ ==================================== ======================================
@@ -370,10 +373,11 @@ Item                         State
 ============================ ==============================================================================
 Top hold margin              Hold is met by 2.1 ps at the fast corner (2.6 ps flat), on a span-log input
                              register fed from ``span_pages[4]``.
-ECO router                   On flow run ``pbuf_top_eco_1`` the ECO's router stopped twice on a scan pin
-                             without access point (DRT-1231) and its last route ended with 1,770 markers
-                             of its own. Sign-off's fresh check of the same wires found none. The cause
-                             was not found.
+ECO router                   The present ECO stage routes only the nets it changed, and its output
+                             fails sign-off's routing and drc checks with 175 and 83 markers between
+                             routed and held nets (runs/rebuild_1.rst). The slice is not signed off
+                             until that route is mended. The layout of flow run ``pbuf_top_eco_1``,
+                             made by the earlier ECO stage, passed its whole sign-off run.
 Liberty gaps                 No derate on setup and hold arcs, and the output wire folded into the pin
                              capacitance (section 2).
 Fast clock view              The fast view's ``clk`` maximum leaves out the partitions' registers

@@ -1837,33 +1837,45 @@ arrival comes nearest to the mean top register arrival less the
 partition's own insertion delay, and each RAM from the nearest clock-gate
 tree net. The top merges a copy of the partition's GDS whose standard
 cells are left empty, because the merge would otherwise draw them twice.
-The main figures of its whole ``signoff`` run (SIGNOFF PASS, flow run
-``pbuf_top_eco_1``) are given in the following table.
+The ECO stage has been run in two forms on the same routed database. The
+first (flow run ``pbuf_top_eco_1``) routed every signal net again and
+passed its whole ``signoff`` run. The present one (``make top-eco``,
+records runs/pbuf_top_eco_2.rst and runs/rebuild_1.rst) routes only what
+it changed and fails the routing and drc checks. The main figures of both
+whole runs are given in the following table.
 
-=============================== ======================================
-Figure                          Value
-=============================== ======================================
-Setup slack, worst mode, slow   +28.8 ps
-Hold slack, worst mode, fast    +2.1 ps
-Clock latency, skew, slow       388 ps, 85 ps
-Cell area, placed cells         7,204.0 um2, 52,414
-Power, workload run             284.5 mW, 4 x 54.4 mW of it partitions
-Static IR drop                  2.42% VDD, 2.03% VSS (limit 2.5%)
-Router check, DRC, LVS          0 markers, clean, clean
-Failed checks                   none
-=============================== ======================================
+=============================== ============================ ============================
+Figure                          ``pbuf_top_eco_1``           ``rebuild_1``
+=============================== ============================ ============================
+Verdict                         SIGNOFF PASS                 SIGNOFF FAIL, routing and drc
+Setup slack, worst mode, slow   +28.8 ps                     +17.2 ps
+Hold slack, worst mode, fast    +2.1 ps                      +3.3 ps
+Clock latency, skew, slow       388 ps, 85 ps                389 ps, 84 ps
+Placed cells                    52,414                       52,414
+Power, workload run             284.5 mW                     284.5 mW
+Static IR drop                  2.42% VDD, 2.03% VSS         2.42% VDD, 2.03% VSS
+Router check, DRC markers       0, 0                         175, 83
+=============================== ============================ ============================
 
 The ECO stage (``make top-eco``) reads the routed top's SPEF at each
 corner before its SDC, because the port budgets count from the register
 whose clock arrival is nearest the mean, and that register is chosen when
 the SDC is read. It resizes for setup with a 10 ps margin and no new
 buffers, repairs slew and capacitance with a 20% margin and hold with a
-5 ps margin, and on flow run ``pbuf_top_eco_1`` added 96 hold buffers and
-20 slew buffers and resized 51 cells. Flat timing across both levels
-(``make flat-timing``) finds no miss in any mode at either corner: setup
-+21.7 ps and hold +2.6 ps at the top, against +28.8 and +2.1 ps in the
-hierarchical run. The summed drop of both levels is 2.64% on VDD and
-2.18% on VSS against 3% (``make slice-check``).
+5 ps margin, and on the routed top added 96 hold buffers and 20 slew
+buffers and resized 51 cells. It then routes only the nets that it
+changed, and the kept nets whose M1 or M2 wires cross a changed cell,
+while every other net is held as fixed special wiring with its pins
+disconnected, and puts the held wires and pins back unchanged (flow
+script ``eco_route.py``). The router is not asked to repair wires that it
+loaded from the database, which stopped it with DRT-1231 on untouched
+pins in the first form. Its own count ends at 0 after 10 minutes, but it
+does not hold its new wires to the corner-spacing and end-of-line rules
+against the held wiring, which leaves the 175 markers. Flat timing across
+both levels (``make flat-timing``) finds no miss on either form: setup
++17.2 ps and hold +4.1 ps on ``rebuild_1``. The summed drop of both
+levels is 2.64% on VDD and 2.18% on VSS against 3% (``make
+slice-check``).
 
 16.7 Known risks as built
 -------------------------
@@ -2079,14 +2091,13 @@ The items in the following table are open or known to be weak.
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-ECO routing                      On flow run ``pbuf_top_eco_1`` the ECO's router stopped twice with
-                                 DRT-1231 (a pin without access point) on scan pins of registers that
-                                 the ECO had not changed, and its last route, of every signal net on
-                                 the kept guides, ended with 1,770 markers of its own, 1,098 of them
-                                 on clock nets held to their non-default double spacing. Sign-off's
-                                 fresh check of the same wires, with the LEF's spacing, finds none.
-                                 A router run in a session of its own on the ECO's output stopped
-                                 on the first of those pins too. The cause was not found, and the
-                                 stage takes 99 minutes.
-Top hold margin                  Hold is met by 2.1 ps at the fast corner (2.6 ps flat).
+ECO routing                      The present ECO stage routes only the nets it changed in 10 minutes
+                                 with 0 markers in the router's own count, but sign-off's router check
+                                 finds 175 markers and the DRC deck 83, each between a routed net and
+                                 a held one (runs/rebuild_1.rst). The first form routed every net in
+                                 99 minutes and passed, after two DRT-1231 stops of the router's
+                                 repair of loaded wires (runs/pbuf_top_eco_2.rst). Both rows stand in
+                                 signoff/pending.
+Top hold margin                  Hold is met by 3.3 ps at the fast corner (4.1 ps flat), on
+                                 ``rebuild_1``.
 ================================ ====================================================================

@@ -219,6 +219,22 @@ is after its repair stopped.
      - n/a
      - 0
      - 7,204.0
+   * - `pbuf_top_eco_2`_
+     - ECO on the routed top, only the changed nets routed (flow's slack)
+     - +17.2
+     - 0.0
+     - +4.1
+     - n/a
+     - n/a
+     - n/a
+   * - `rebuild_1`_
+     - clean ``make signoff``, both levels to GDS, top SIGNOFF FAIL (routing, drc)
+     - +17.2
+     - 0.0
+     - +3.3
+     - n/a
+     - 83
+     - 7,204.0
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -240,3 +256,5 @@ is after its repair stopped.
 .. _pbuf_top_fixes_1: pbuf_top_fixes_1.rst
 .. _pbuf_top_route_3: pbuf_top_route_3.rst
 .. _pbuf_top_eco_1: pbuf_top_eco_1.rst
+.. _pbuf_top_eco_2: pbuf_top_eco_2.rst
+.. _rebuild_1: rebuild_1.rst

@@ -134,7 +134,8 @@ Hold, fast                            +2.1 ps                  +4.1 ps
 ===================================== ======================== ========================
 
 The ECO repairs hold to a 5 ps margin, and the route took 0.9 ps of it on
-the worst endpoint. The earlier run rerouted every net and lost 2.9 ps.
+the worst endpoint in the flow's view (1.7 ps in sign-off's, section 4).
+The earlier run rerouted every net and lost 2.9 ps.
 Of the 15.3 minutes, the router's first two passes over the whole die
 take 12. They run whether or not a region holds a routed net.
 
@@ -184,7 +185,35 @@ were the last setup misses before the ECO. Computing those enables one
 cycle earlier, or delaying the gates' clock by useful skew, would take
 them further; neither was tried.
 
-4 Not checked
+4 Sign-off of the stage's output
+--------------------------------
+
+The same stage in the clean rebuild (runs/rebuild_1.rst, twelve threads,
+the same 167 cells and 542 nets, 0 markers in the router's own count
+after 10.1 minutes) was signed off whole. Timing passed with setup
++17.2 ps and hold +3.3 ps at the fast corner, so the route took 1.7 ps of
+the ECO's 5 ps hold margin. The routing check failed with 175 markers and
+the drc check with 83:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3 79 in .../routing/violations.txt: _00052_ and net9467 at 104.067 202.601 um, ...
+   fail rules/Lef58EolKeepOut/M4 33 in .../routing/violations.txt: _14272_ and clknet_0_u_reclaim.u_batch.g_entry[2].entry_clk at 132.889 137.184 um, ...
+   fail rules/Metal_Spacing/M4 1 in .../routing/violations.txt: bk_rd_data[255] and net10305 at 93.103 273.900 um
+   drc rule/M3.S.6 59 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+A comparison of each net's wires before and after the stage puts one side
+of every marker among the 513 nets whose wire length changed and the other
+among the held nets. The router holds its new wires to corner spacing,
+end-of-line keep-out and spacing, and in one place plain spacing, against
+its own wires but not against special wiring, so held wires are not the
+obstacles that routed wires would be. On the routed partition, a held
+route of 18 nets gave one ``check_drc`` marker more than the partition
+before it (a corner spacing on M3 between a routed and a held net). The
+stage is therefore not yet a clean ECO, and the two checks stand in
+signoff/pending.
+
+5 Not checked
 -------------
 
 The router's internal cause of DRT-1231 and of the 1,770 markers was not

@@ -20,20 +20,23 @@ grey. The picture of the routed partition is
 Status
 ------
 
-Both levels pass their whole `signoff` run (SIGNOFF PASS; figures in
-`runs/signoff.csv`). The partition `pbuf_bank` is routed to GDS (record
-`runs/bank_route_1.rst`). The top `pbuf_top` is routed with the four
-partition copies and mended by its ECO stage on the routed database
-(`make top-eco`, records `runs/pbuf_top_route_3.rst` and
-`runs/pbuf_top_eco_1.rst`); its run passes every check in `func`, `shift`
-and `mbist` at both corners, with setup met by 28.8 ps and hold by 2.1 ps.
-The project's own checks on that run pass too: flat timing across both
-levels (`make flat-timing`), the summed drop of both levels and the Vt mix
-(`make slice-check`), and the scan shift of all 40 chains through the
-routed netlists. `signoff/pending` and `tb/pending` hold no rows. The
-ECO's router, whose own count ended at 1,770 markers while sign-off's
-fresh check of the same wires is clean, is listed as a known weakness in
-the specification's section 16.8.
+The design is not signed off. One `make signoff` from a clean clone
+(record `runs/rebuild_1.rst`, content of commit 7b495de, 155 minutes)
+rebuilt both levels to GDS. The partition `pbuf_bank` passes its whole
+`signoff` run (SIGNOFF PASS, record `runs/bank_route_1.rst`). The top
+`pbuf_top` fails two checks of its whole run, routing (175 markers) and
+drc (83), and passes the other 27, with setup met by 17.2 ps and hold by
+3.3 ps. Its ECO stage (`make top-eco`, record `runs/pbuf_top_eco_2.rst`)
+now routes only the nets that it changed, with every other net held as
+fixed wiring, in 10 minutes; the router does not hold its new wires to
+the corner-spacing and end-of-line rules against the held wiring, and
+the two checks stand in `signoff/pending`. The layout made by the earlier
+ECO stage, which routed every net again in 99 minutes, passed its whole
+run (record `runs/pbuf_top_eco_1.rst`). The project's own checks all pass
+on the rebuild: the placed top's floorplan check, the chain reports and
+the scan shift of all 40 chains through the routed netlists, flat timing
+across both levels, the summed drop and Vt mix (`make slice-check`) and
+the collar check. `tb/pending` holds no rows.
 
 RTL freeze is declared at commit a266a46, with the
 outline derived in the specification's section 16.5. Each figure below
@@ -61,15 +64,17 @@ CI on every landing; the flow figures come from the same RTL.
 | Partition clock latency and skew | | 242 ps, 57 ps (slow) | signoff on pbuf_bank |
 | Partition static IR drop | at most 0.5% | 0.22% at 54.4 mW | signoff on pbuf_bank |
 | Partition DRC, LVS, routing | clean | clean, 0 router violations | signoff on pbuf_bank |
-| Top setup and hold, routed, every mode and corner | no violation | setup +28.8 ps, hold +2.1 ps (fast) | signoff on pbuf_top, runs/pbuf_top_eco_1.rst |
-| Top static IR drop | at most 2.5% | 2.42% VDD, 2.03% VSS at 284.5 mW | signoff on pbuf_top, runs/pbuf_top_eco_1.rst |
-| Top DRC, LVS, routing | clean | clean, 0 markers in sign-off's router check | signoff on pbuf_top, runs/pbuf_top_eco_1.rst |
-| Summed IR drop of both levels | at most 3% per rail | 2.64% VDD, 2.18% VSS | `make slice-check`, runs/pbuf_top_eco_1.rst |
-| SLVT share, routed | at most 28% | 6.98% bank, 8.69% top, 7.72% slice | `make slice-check`, runs/pbuf_top_eco_1.rst |
-| Flat timing across both levels | no violation | setup +21.7 ps, hold +2.6 ps (fast) | `make flat-timing`, runs/pbuf_top_eco_1.rst |
-| Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles | `make SCAN_STAGE=6_final scan-sim-slice`, runs/pbuf_top_eco_1.rst |
+| Top setup and hold, routed, every mode and corner | no violation | setup +17.2 ps, hold +3.3 ps (fast) | signoff on pbuf_top, runs/rebuild_1.rst |
+| Top static IR drop | at most 2.5% | 2.42% VDD, 2.03% VSS at 284.5 mW | signoff on pbuf_top, runs/rebuild_1.rst |
+| Top DRC, LVS, routing | clean | **missed**: 175 router markers and 83 DRC markers from the ECO route; LVS clean | signoff on pbuf_top, runs/rebuild_1.rst |
+| Summed IR drop of both levels | at most 3% per rail | 2.64% VDD, 2.18% VSS | `make slice-check`, runs/rebuild_1.rst |
+| SLVT share, routed | at most 28% | 6.98% bank, 8.69% top, 7.72% slice | `make slice-check`, runs/rebuild_1.rst |
+| Collar structure, 39 macros | one select level on inputs, none on read data | 0 misses | `make collar-check`, runs/rebuild_1.rst |
+| MBIST with planted faults | exactly the planted macros fail | 16 of 16 runs, RTL and netlists | `make mbist-faults`, runs/mbist_faults.rst |
+| Flat timing across both levels | no violation | setup +17.2 ps, hold +4.1 ps (fast) | `make flat-timing`, runs/rebuild_1.rst |
+| Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles | `make signoff`, runs/rebuild_1.rst |
 
-`signoff/pending` and `tb/pending` hold no rows. The mutants that survive,
+`signoff/pending` holds the top's routing and drc rows; `tb/pending` holds no rows. The mutants that survive,
 and why, are listed in the specification's section on verification results.
 
 Tools
@@ -97,7 +102,13 @@ listed by `make help`. `make signoff` rebuilds both levels to GDS, runs
 `signoff` on each, with the top taken through its ECO stage, and then
 the project's own checks (chain reports, the
 scan shift simulation of the routed netlists, flat timing and the slice
-checks). `build/` is a link to a folder under `/var/cache`
+checks), with the partition's sign-off beside the top's flow, and ends
+with a table of each stage's wall time. `make handoff` collects the views
+and reports that chip integration receives, `make mbist-faults` runs
+MBIST with planted macro faults on the RTL and the final netlists, `make
+collar-check` holds both final netlists to the collar structure, and
+`make drc-coverage` runs the drc check alone with further seeds.
+`build/` is a link to a folder under `/var/cache`
 made by hand; `make` rebuilds every result from the committed files.
 
 Layout
