@@ -44,8 +44,21 @@ DRT-1231 on the SE pin of ``half_slot[11]``:
    [ERROR DRT-1231] Pin u_free_list.g_queue\[3\].u_queue.g_head\[1\].half_slot\[11\]$_DFF_P_/SE does not have access point
 
 The flow's own route, which starts from guides alone, never stopped on
-that pin. The fault is therefore in the router's repair of loaded wires,
-not in the layout. Its cause inside the router was not found. The 1,770
+that pin. The same happens on the flow's own routed top with no ECO at
+all. A router run of eight threads on the final database of flow run
+``pbuf_top_route_3``, with its fill taken out and nothing else changed,
+counted 598 markers in its first pass, where the flow's route of the same
+wires had ended at 0, and stopped in its second pass on another scan pin:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 598.
+   [INFO DRT-0267] cpu time = 01:36:37, elapsed time = 00:12:43, memory = 20609.46 (MB), peak = 23063.54 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [ERROR DRT-1231] Pin u_reclaim.u_walk.g_entry\[23\].entry_page\[4\]$_DFF_P_/SI does not have access point
+
+The fault is therefore in the router's repair of loaded wires, not in the
+layout or in the ECO. Its cause inside the router was not found. The 1,770
 markers of the earlier ECO's last route come from the third router run of
 one session; a router run of its own on the same wires counted 577, and
 sign-off's fresh router check counted none, so that count is not a
@@ -213,7 +226,29 @@ before it (a corner spacing on M3 between a routed and a held net). The
 stage is therefore not yet a clean ECO, and the two checks stand in
 signoff/pending.
 
-5 Not checked
+5 Kept nets held as FIXED wires
+-------------------------------
+
+A second way of holding the kept nets was tried after the rebuild: the
+nets stay regular, with their pins connected, and their wire type is set
+to FIXED, which the router does not rip up. On the routed partition, a
+route of 18 stripped nets ended with 0 markers after four passes (12.3
+minutes, four threads), and OpenROAD's ``check_drc`` gave exactly the 171
+markers that it gives on the partition before the ECO (its own count on a
+clean database; sign-off's router check finds none there), so the new
+wires kept every rule against the fixed ones. On the top, the same stage
+(flow variant ``ecotest``, eight threads, 542 nets) counted 3,161 markers
+after its first pass and stopped in its second with DRT-1231 on
+``u_reclaim.u_walk.g_entry[23].entry_page[4]$_DFF_P_/SI``, the pin that
+stopped the router run on the unchanged routed top (section 1). Loaded
+wires around that pin stop the router whether they are FIXED or not. A
+pin whose net is held as special wiring, with the pin disconnected, needs
+no access point, and the held route never stopped. Holding the kept nets
+as FIXED wires, and only the nets of pins that stop the router as special
+wiring, is therefore the next step. It was not run, and the stage in the
+Makefile is still the one of section 2.
+
+6 Not checked
 -------------
 
 The router's internal cause of DRT-1231 and of the 1,770 markers was not
