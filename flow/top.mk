@@ -156,17 +156,23 @@ $(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,top_final)
 # report and GDS of that variant are the hand-off.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco
 TOP_ECO_GDS     := $(TOP_ECO_RESULTS)/6_final.gds
+TOP_ECO_LOGS    := $(TOP_WORK)/logs/asap7/pbuf_top/eco
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES)
 STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/scripts/eco_route.py \
-                   $(PBUF_FLOW)/pbuf_top/eco.mk
+                   $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(PBUF_FLOW)/pbuf_top/eco.mk \
+                   $(PBUF_FLOW)/pbuf_top/eco_stop_pins.txt
+# Route attempts at most: an attempt that stops with DRT-1231 names a pin
+# whose net the next attempt routes afresh.
+TOP_ECO_ATTEMPTS ?= 4
 
 top-eco: $(TOP_ECO_GDS)
 
 $(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,top_eco)
-	rm -rf $(TOP_ECO_RESULTS)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  PBUF_ECO_SOURCE=$(TOP_RESULTS)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route
+	bash $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) \
+	  $(TOP_ECO_ATTEMPTS) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) do-gds
 

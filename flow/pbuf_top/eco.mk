@@ -17,10 +17,7 @@ export PBUF_ECO_CAP_MARGIN  = 20
 export PBUF_ECO_SETUP_MARGIN = 10
 
 # ---- Routing ---------------------------------------------------------
-# Routes at most. After a route that ends with markers, the held nets
-# that the markers name are released and every routed net is routed
-# again.
-export PBUF_ECO_ROUTES = 3
-# Router iterations in each route. On this top the changed nets reach
-# their last markers within 15 iterations, and later ones only repeat.
-export PBUF_ECO_ROUTE_ITERATIONS = 20
+# Router iterations, as in the flow's own route.
+export PBUF_ECO_ROUTE_ITERATIONS = 64
+# Pins that stopped the router on earlier routed databases of this top.
+export PBUF_ECO_STOP_PINS = $(PBUF_FLOW)/pbuf_top/eco_stop_pins.txt

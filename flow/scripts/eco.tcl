@@ -144,9 +144,11 @@ foreach net [dict values $changed_nets] {
 }
 utl::info FLW 820 "ECO changed $changed_cells cells and [dict size $changed_nets] nets"
 global_route -end_incremental
+write_guides $results/6_0_eco.guide
 
 # ---- Results ---------------------------------------------------------
-# flow/scripts/eco_route.py routes the changed nets and fills.
+# flow/scripts/eco_route.py routes the changed nets on these guides and
+# fills.
 write_db $results/6_0_eco.odb
 set names [open $results/6_0_eco_cells.txt w]
 puts $names [join $changed_names \n]

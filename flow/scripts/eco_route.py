@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco_route.py
-# Detailed route of the ECO's changed nets only
+# Detailed route of the ECO's changed nets on the routed top
 # ----------------------------------------------------------------------
 
 import os
@@ -14,15 +14,16 @@ from openroad import Design, Tech
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 source = os.path.join(results, "6_0_eco.odb")
-if not os.path.exists(source):
-    sys.exit(f"eco_route: {source} is missing")
+guides = os.path.join(results, "6_0_eco.guide")
+for needed in (source, guides):
+    if not os.path.exists(needed):
+        sys.exit(f"eco_route: {needed} is missing")
 
 tech = Tech()
 design = Design(tech)
 design.evalTclString(f"set_thread_count {os.environ['NUM_CORES']}")
 design.readDb(source)
 block = design.getBlock()
-logger = design.getLogger()
 started = time.time()
 
 
@@ -43,16 +44,7 @@ def fail(message):
     sys.exit(1)
 
 
-# ---- Held nets -------------------------------------------------------
-# The router repairs kept wires as it does its own, and on this top it
-# rips them up around every marker and stops with DRT-1231 on pins of
-# untouched registers. Each kept net is therefore held as special wiring,
-# which the router treats as fixed, and only the nets that the ECO
-# stripped are routed. A held net's pins are disconnected while it is
-# special: the router gives pins of a special net no access point and then
-# crashes writing them back (dbITerm::setAccessPoint). The kept wires and
-# pins are put back unchanged afterwards, which is checked.
-def held_shapes(wire):
+def wire_shapes(wire):
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -62,37 +54,23 @@ def held_shapes(wire):
             yield shape.shape
 
 
-def hold(net):
-    wire = net.getWire()
-    pins = list(net.getITerms())
-    special = odb.dbSWire_create(net, "ROUTED")
-    for shape in held_shapes(wire):
-        if shape.isVia():
-            x, y = shape.getViaXY()
-            via = shape.getTechVia() or shape.getVia()
-            odb.dbSBox_create(special, via, x, y, "NONE")
-        else:
-            odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
-    wire.detach()
-    net.clearGuides()
-    net.setSpecial()
-    for pin in pins:
-        pin.disconnect()
-    return wire, pins, wire.getLength()
-
-
-def release(net, pins):
-    net.destroySWires()
-    net.clearSpecial()
-    for pin in pins:
-        pin.connect(net)
-
-
-# A kept wire on M1 or M2 across a changed cell can block the access to
-# its pins, which the router can't mend while the wire is held: on this
-# top every marker of a first route lay on such a cell. Those nets are
-# routed again instead of held.
+# ---- Nets routed again -----------------------------------------------
+# eco.tcl took the wires off every net that the ECO changed. Two more
+# kinds of net lose their wires here, each for a cause seen on this top:
+#
+# - A kept wire on M1 or M2 across a changed cell shorts to it or blocks
+#   the access to its pins. On this top every marker of a first ECO route
+#   lay on such a cell (runs/pbuf_top_eco_1.rst).
+# - The router stops with DRT-1231 when it rips up, to repair a marker, a
+#   loaded wire on some scan pins of registers that the ECO did not touch;
+#   the same happens on the flow's routed top with no change at all
+#   (runs/pbuf_top_eco_2.rst). The net of such a pin is routed afresh,
+#   which the router does from its guide. The pins are those named by
+#   earlier routes of this top (PBUF_ECO_STOP_PINS) and by earlier
+#   attempts of this stage (6_0_eco_stop_pins.txt, written by
+#   eco_route_attempts.sh).
+#
+# Every other net keeps its wires, which the router may repair.
 with open(os.path.join(results, "6_0_eco_cells.txt")) as names:
     changed = [name for name in names.read().split("\n") if name]
 pin_layers = {"M1", "M2"}
@@ -116,7 +94,7 @@ def shape_layers(shape):
 
 
 def crosses_changed_cell(wire):
-    for shape in held_shapes(wire):
+    for shape in wire_shapes(wire):
         if not shape_layers(shape) & pin_layers:
             continue
         for i in range(shape.xMin() // bin_size, shape.xMax() // bin_size + 1):
@@ -128,8 +106,36 @@ def crosses_changed_cell(wire):
     return False
 
 
-held = {}
-routed = {}
+def read_pins(path):
+    if not path or not os.path.exists(path):
+        return []
+    with open(path) as pins:
+        return [line.split("#")[0].strip() for line in pins if line.split("#")[0].strip()]
+
+
+def find_iterm(name):
+    inst_name, _, pin_name = name.rpartition("/")
+    for candidate in (inst_name, inst_name.replace("\\", "")):
+        inst = block.findInst(candidate)
+        if inst is not None:
+            return inst.findITerm(pin_name)
+    return None
+
+
+stop_pins = read_pins(os.environ.get("PBUF_ECO_STOP_PINS")) + \
+    read_pins(os.path.join(results, "6_0_eco_stop_pins.txt"))
+stopped = 0
+for name in stop_pins:
+    iterm = find_iterm(name)
+    if iterm is None or iterm.getNet() is None:
+        fail(f"the stop pin {name} is not in the database")
+    net = iterm.getNet()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+        stopped += 1
+
+kept = {}
+routed = []
 crossing = 0
 for net in block.getNets():
     if net.isSpecial():
@@ -138,84 +144,40 @@ for net in block.getNets():
         odb.dbWire_destroy(net.getWire())
         crossing += 1
     if net.getWire() is not None:
-        held[net.getName()] = (net, hold(net))
+        kept[net.getName()] = (net, net.getWire().getLength())
     elif len(net.getITerms()) + len(net.getBTerms()) > 1:
-        routed[net.getName()] = net
-info(830, f"ECO holds {len(held)} routed nets as fixed wiring and routes {len(routed)} nets, "
-          f"{crossing} of them kept nets across the {len(changed)} changed cells")
+        routed.append(net)
+info(830, f"ECO routes {len(routed)} nets afresh ({crossing} kept nets across the "
+          f"{len(changed)} changed cells, {stopped} nets of {len(stop_pins)} stop pins) "
+          f"and keeps the wires of {len(kept)} nets")
 if not routed:
     fail("no net is left to route")
 
+# ---- Route -----------------------------------------------------------
+# The guides come from the ECO's incremental global route (eco.tcl).
+tcl(f"read_guides {guides}")
+drc_report = os.path.join(reports, "eco_route_drc.rpt")
+tcl(f"detailed_route -output_drc {drc_report} -output_maze {results}/eco_maze.log "
+    f"-droute_end_iter {os.environ['PBUF_ECO_ROUTE_ITERATIONS']} -verbose 1")
+if not os.path.exists(drc_report):
+    fail(f"the router wrote no marker report {drc_report}")
+with open(drc_report) as report:
+    markers = sum(1 for line in report if line.startswith("violation type"))
 
-# ---- Routes ----------------------------------------------------------
-# A marker against a held wire that the router can't get round releases
-# that net: it loses its wires and joins the routed nets. The next route
-# then starts every routed net afresh, because the router repairs a
-# loaded wire badly (the DRT-1231 stops above).
-def marker_nets(path):
-    if not os.path.exists(path):
-        fail(f"the router wrote no marker report {path}")
-    count = 0
-    names = set()
-    with open(path) as report:
-        for line in report:
-            if line.startswith("violation type"):
-                count += 1
-            elif line.strip().startswith("srcs:"):
-                names.update(re.findall(r"net:(\S+)", line))
-    return count, {name.replace("\\", "") for name in names} | names
-
-
-routes = int(os.environ["PBUF_ECO_ROUTES"])
-if os.environ.get("FASTROUTE_TCL"):
-    tcl("source $::env(FASTROUTE_TCL)")
-else:
-    tcl("set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)")
-# The guides of the ECO's incremental global route stay in its session,
-# so the routed nets get new guides here, and released nets get theirs by
-# an incremental global route.
-tcl(f"global_route -congestion_report_file {reports}/eco_congestion.rpt "
-    f"-congestion_iterations 30 -allow_congestion -verbose")
-for round_number in range(1, routes + 1):
-    drc_report = os.path.join(reports, f"eco_route_drc_{round_number}.rpt")
-    tcl(f"detailed_route -output_drc {drc_report} -output_maze {results}/eco_maze.log "
-        f"-droute_end_iter {os.environ['PBUF_ECO_ROUTE_ITERATIONS']} -verbose 1")
-    markers, names = marker_nets(drc_report)
-    info(832, f"ECO route {round_number} ended with {markers} router markers")
-    if markers == 0 or round_number == routes:
-        break
-    released = [name for name in names if name in held]
-    if not released:
-        fail(f"route {round_number} left {markers} markers on no held net")
-    tcl("global_route -start_incremental")
-    for name in released:
-        net, (wire, pins, length) = held.pop(name)
-        release(net, pins)
-        odb.dbWire_destroy(wire)
-        routed[name] = net
-    for net in routed.values():
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    tcl("global_route -end_incremental -allow_congestion")
-    info(833, f"ECO releases {len(released)} held nets named in markers and routes "
-              f"{len(routed)} nets again")
-
-# ---- Kept wires back -------------------------------------------------
-changed = 0
-for net, (wire, pins, length) in held.values():
-    release(net, pins)
-    wire.attach(net)
-    if net.getWire() is None or net.getWire().getLength() != length:
-        changed += 1
-if changed:
-    fail(f"{changed} held nets did not get their wires back unchanged")
-info(834, f"ECO put back the wires and pins of {len(held)} held nets unchanged")
+# ---- Kept wires ------------------------------------------------------
+# The router repairs kept wires as its own, so the nets that it changed
+# are counted.
+altered = [name for name, (net, length) in kept.items()
+           if net.getWire() is None or net.getWire().getLength() != length]
+info(834, f"ECO route changed the wires of {len(altered)} of {len(kept)} kept nets")
+with open(os.path.join(reports, "eco_route_changed_kept.txt"), "w") as names:
+    names.write("".join(f"{name}\n" for name in sorted(altered)))
 
 # ---- Router's own count ----------------------------------------------
-unrouted = [name for name, net in routed.items() if net.getWire() is None]
+unrouted = [net.getName() for net in routed if net.getWire() is None]
 minutes = (time.time() - started) / 60
 info(831, f"ECO route ended with {markers} router markers and {len(unrouted)} unrouted nets "
-          f"in {minutes:.1f} minutes, {len(routed)} nets routed")
+          f"in {minutes:.1f} minutes, {len(routed)} nets routed afresh")
 if markers or unrouted:
     fail(f"the ECO route left {markers} markers and {len(unrouted)} unrouted nets")
 
