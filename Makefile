@@ -107,7 +107,7 @@ STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
 STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco signoff_top top_check scan_checks \
                   flat_timing slice_check collar_check
 
-.PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests
+.PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests eco-attempts-tests
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
@@ -167,6 +167,22 @@ stage-times-tests:
 	  echo "FAIL stage_times_unparsed: an unparsed line passed"; exit 1; fi
 	@echo "ok   stage times: a failed stage and an unparsed line both fail"
 
+# The ECO's route attempts (flow/scripts/eco_route_attempts.sh) on a
+# stand-in command: a stop and then a route passes, and an attempt that
+# fails without a stop, a pin that stops the router twice and too many
+# stops each fail.
+ECO_ATTEMPTS_TMP = build/tests/eco_attempts
+eco_attempts = rm -rf $(ECO_ATTEMPTS_TMP) && mkdir -p $(ECO_ATTEMPTS_TMP) && \
+  ECO_FAKE_PLAN="$(2)" ECO_FAKE_LOGS=$(ECO_ATTEMPTS_TMP) ECO_FAKE_RESULTS=$(ECO_ATTEMPTS_TMP) \
+  bash flow/scripts/eco_route_attempts.sh $(ECO_ATTEMPTS_TMP) $(ECO_ATTEMPTS_TMP) $(1) \
+  bash tests/cases/eco_attempts_fake.sh > $(ECO_ATTEMPTS_TMP).out 2>&1
+eco-attempts-tests:
+	@$(call eco_attempts,3,stop:u_a/SI route) && grep -qxF u_a/SI $(ECO_ATTEMPTS_TMP)/6_0_eco_stop_pins.txt \
+	  || { echo "FAIL eco_attempts: a stop and a route did not pass"; exit 1; }
+	@for plan in "crash" "stop:u_a/SI stop:u_a/SI route" "stop:u_a/SI stop:u_b/SE route"; do \
+	  if $(call eco_attempts,2,$$plan); then echo "FAIL eco_attempts: '$$plan' passed"; exit 1; fi; done
+	@echo "ok   eco attempts: a stop then a route passes; a crash, a repeated pin and too many stops fail"
+
 # ====================================================================
 # Continuous integration
 # ====================================================================
@@ -174,5 +190,5 @@ stage-times-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests drc-windows-tests early \
+ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests
