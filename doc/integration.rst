@@ -18,24 +18,23 @@ function, floorplan and budgets are given in the Apricot-PBUF
 Specification, and its ports, registers and ordering rules in the
 Apricot-PBUF Interface Specification.
 
-Both levels are routed. The partition, that of flow run ``bank_route_1``,
-passes its whole sign-off run (SIGNOFF PASS). The top is that of flow run
-``pbuf_top_route_3`` after its ECO stage. The layout of the earlier ECO
-stage, flow run ``pbuf_top_eco_1``, passed its whole sign-off run, and
-every top figure below comes from it. The present ECO stage (clean
-rebuild ``rebuild_1``) leaves routing and DRC markers, so the slice as
-the Makefile builds it is not signed off (section 8). The main figures of the
-slice are given in the following table.
+Both levels are routed and signed off. The figures below come from the
+release rebuild ``release_1_0`` (runs/release_1_0.rst): one ``make
+signoff`` from a clean clone, in which the partition, that of flow run
+``bank_route_1`` repeated exactly, and the top, that of flow run
+``pbuf_top_route_3`` repeated exactly and taken through its ECO stage,
+each passed their whole sign-off run and the release run (SIGNOFF PASS).
+The main figures of the slice are given in the following table.
 
 ================================ ==================================== ======================================
 Figure                           Value                                Source
 ================================ ==================================== ======================================
-Outline                          197.694 x 395.820 um                 top abstract, ``pbuf_top_eco_1``
+Outline                          197.694 x 395.820 um                 top sign-off, ``release_1_0``
 Placed cells                     52,414 top, 17,094 per partition,    sign-off runs of both levels,
                                  120,790 in the slice                 ``make slice-check``
-Setup and hold, worst mode       +28.8 ps (SS), +2.1 ps (FF)          top sign-off, ``pbuf_top_eco_1``
-Flat setup and hold              +21.7 ps (SS), +2.6 ps (FF)          flow run ``flat_timing``
-Power, workload run              284.5 mW, of which 4 x 54.4 mW in    top sign-off, ``pbuf_top_eco_1``
+Setup and hold, worst mode       +26.3 ps (SS), +3.7 ps (FF)          top sign-off, ``release_1_0``
+Flat setup and hold              +21.3 ps (SS), +3.7 ps (FF)          ``make flat-timing``, ``release_1_0``
+Power, workload run              284.5 mW, of which 4 x 54.4 mW in    top sign-off, ``release_1_0``
                                  the partitions
 Power of 16 slices               about 4.55 W                         derived
 ================================ ==================================== ======================================
@@ -180,8 +179,8 @@ Level     Rail Worst drop Limit Run
 ========= ==== ========== ===== ============================================
 Partition VDD  0.221%     0.5%  partition sign-off, ``bank_route_1``
 Partition VSS  0.217%     0.5%  partition sign-off, ``bank_route_1``
-Top       VDD  2.420%     2.5%  top sign-off, ``pbuf_top_eco_1``, at u_bank1
-Top       VSS  2.025%     2.5%  top sign-off, ``pbuf_top_eco_1``, at span
+Top       VDD  2.420%     2.5%  top sign-off, ``release_1_0``, at u_bank1
+Top       VSS  2.025%     2.5%  top sign-off, ``release_1_0``, at span
                                 log 3
 Slice     VDD  2.641%     3%    ``make slice-check``, at u_bank1's pins
 Slice     VSS  2.184%     3%    ``make slice-check``, at u_bank2's pins
@@ -212,26 +211,26 @@ top's tree balances the partitions' clock pins, allowing for their own
 insertion delay, against the top registers (Apricot-PBUF Specification,
 section 16.6). The following table gives the clock
 tree paths of the slice views, in ps, rise and fall, and the clock latency
-of the top's sign-off run (``pbuf_top_eco_1``), which includes the 5%
+of the top's sign-off run (``release_1_0``), which includes the 5%
 derate and a ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
 ======== ====== ================== ================== ======================
 Clock    Corner View minimum       View maximum       Sign-off latency
 ======== ====== ================== ================== ======================
-``clk``  SS     112.4, 121.2       426.1, 462.7       388.2
-``clk``  FF     80.5, 86.7         132.1, 151.0       254.7
-``pclk`` SS     98.6, 106.9        112.6, 121.5       135.1
-``pclk`` FF     71.3, 76.3         83.1, 89.4         87.2
+``clk``  SS     112.5, 121.3       425.8, 462.4       388.8
+``clk``  FF     80.5, 86.7         132.9, 151.9       255.2
+``pclk`` SS     98.7, 107.1        113.0, 122.0       135.4
+``pclk`` FF     71.4, 76.5         83.6, 89.9         87.5
 ======== ====== ================== ================== ======================
 
-The slow figures of the views are those of flow run ``handoff_views``, and
-the fast ones were read from the fast view of the same run. The fast view's
+The figures of the views were read from the slow and fast slice Liberty
+that ``make handoff`` wrote in ``release_1_0``. The fast view's
 ``clk`` maximum is below the partition's own fast insertion delay (165.7 ps
 rise in its fast view), so it leaves out the partitions' registers, while
 the slow view's maximum includes them. The cause was not investigated, and
 until it is, chip timing at the fast corner must not take the fast view's
-``clk`` maximum as the slice's latest register. The top's clock skew is 85
-ps at the slow corner.
+``clk`` maximum as the slice's latest register. The top's clock skew is 83
+ps at the slow corner (``release_1_0``).
 
 4.2 Resets
 ----------
@@ -339,7 +338,7 @@ final netlists (flow run ``collar_check``).
 The slice has 40 scan chains, eight in each partition and eight at the top,
 on ``scan_in[39:0]`` and ``scan_out[39:0]`` of the south edge. They are
 listed in the following table, from the chain reports of the final
-databases that ``make handoff`` collects (flow run ``pbuf_top_eco_1``).
+databases that ``make handoff`` collects (``release_1_0``).
 
 =========== ================== =================== ============== ======================================
 Level       Scan inputs        Scan outputs        Length (flops) Output
@@ -359,7 +358,7 @@ the 149 ``pclk`` flops behind the slice's one ``clk`` to ``pclk`` lockup
 latch. A change of ``scan_en`` must come at least one 10 ns shift cycle
 before the first edge that must see it (Apricot-PBUF Interface
 Specification, section 2.4). The shift simulation of the final netlists
-flushed all 40 chains in 1,132 cycles (flow run ``pbuf_top_eco_1``).
+flushed all 40 chains in 1,132 cycles (``release_1_0``).
 Capture is not a signed-off mode, and no test patterns have been generated.
 
 8 Known Weaknesses
@@ -371,21 +370,19 @@ the layout that is handed off.
 ============================ ==============================================================================
 Item                         State
 ============================ ==============================================================================
-Top hold margin              Hold is met by 2.1 ps at the fast corner (2.6 ps flat), on a span-log input
-                             register fed from ``span_pages[4]``.
-ECO router                   The present ECO stage routes only the nets it changed, and its output
-                             fails sign-off's routing and drc checks with 175 and 83 markers between
-                             routed and held nets (runs/rebuild_1.rst). The slice is not signed off
-                             until that route is mended. The layout of flow run ``pbuf_top_eco_1``,
-                             made by the earlier ECO stage, passed its whole sign-off run.
+Top hold margin              Hold is met by 3.7 ps at the fast corner (3.7 ps flat), on ``release_1_0``.
+ECO router                   The router stops with DRT-1231 on some scan pins when it repairs wires loaded
+                             from a routed database; the cause was not found. The ECO stage routes the
+                             nets of the known pins afresh and learns new ones by attempt
+                             (runs/pbuf_top_eco_3.rst). Any later ECO on the slice meets the same.
 Liberty gaps                 No derate on setup and hold arcs, and the output wire folded into the pin
                              capacitance (section 2).
 Fast clock view              The fast view's ``clk`` maximum leaves out the partitions' registers
                              (section 4.1).
 Top IR share                 The top's VDD drop is 2.42% against 2.5%, with bumps every 40 um.
 RAM models                   Timing, power and drop of the RAMs rest on abstract, typical-only models.
-DRC and LVS                  The kit's DRC deck ran on 36 of the partition's 130 windows and 160 of the
-                             top's 800. ASAP7 has no LVS deck, so LVS traced metal to cell pins without
+DRC and LVS                  With further seeds, the kit's DRC deck ran on at least 65 of the partition's
+                             130 windows and 304 of the top's 800 (``release_1_0``), with no marker. ASAP7 has no LVS deck, so LVS traced metal to cell pins without
                              device extraction.
 Scan                         The top has no lockup latch where a chain changes clock-gate branch within
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not

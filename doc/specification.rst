@@ -1765,6 +1765,28 @@ the following table with the reason that each survives.
 |           | control| every cycle                       | 0, where it is not specified.                  |
 +-----------+--------+-----------------------------------+------------------------------------------------+
 
+At a release, ``signoff`` counts only the benches of the design file, not
+the extra benches (the partition's own bench ``pbuf_bank_tb`` and the
+fault benches). The release runs of runs/release_1_0.rst drew the same
+mutants and caught 27 of 30 and 17 of 20 at the top and 26 of 30 and 16 of
+20 in the partition, each at or above its bar. The further survivors there
+are caught by an extra bench outside a release, as the following table
+gives; at a release they are weaknesses of the design-file benches.
+
+========= ====== ======================================== ==================================
+Level     Mutant Change                                   Caught outside a release by
+========= ====== ======================================== ==================================
+top       23     Span-log collar comparator stuck at 0    fault bench, run ``span_log``
+partition 4      March ``finishing`` reset value at 1     ``pbuf_bank_tb``, ``+test=mbist``
+partition 7      ``mbist_done`` term stuck at 1           fault bench, run ``bank_clean``
+partition 17     Downward element taken for the address   ``pbuf_bank_tb``, ``+test=mbist``
+                 step of every element
+partition 20     Holding-buffer age bit inverted in the   ``pbuf_bank_tb``, ``+test=reset``
+                 forwarding pick
+partition 109    March ``done`` set while starting, of    ``pbuf_bank_tb``, ``+test=mbist``
+                 the control draw
+========= ====== ======================================== ==================================
+
 16.4 Partition sign-off
 -----------------------
 
@@ -1837,25 +1859,28 @@ arrival comes nearest to the mean top register arrival less the
 partition's own insertion delay, and each RAM from the nearest clock-gate
 tree net. The top merges a copy of the partition's GDS whose standard
 cells are left empty, because the merge would otherwise draw them twice.
-The ECO stage has been run in two forms on the same routed database. The
-first (flow run ``pbuf_top_eco_1``) routed every signal net again and
-passed its whole ``signoff`` run. The present one (``make top-eco``,
-records runs/pbuf_top_eco_2.rst and runs/rebuild_1.rst) routes only what
-it changed and fails the routing and drc checks. The main figures of both
-whole runs are given in the following table.
+The ECO stage has been run in three forms on the same routed database
+(records runs/pbuf_top_eco_1.rst to runs/pbuf_top_eco_3.rst). The first
+routed every signal net again in 99 minutes and passed its whole
+``signoff`` run. The second routed only what it changed, with every other
+net held as special wiring, and failed the routing and drc checks of the
+clean rebuild ``rebuild_1``. The third, the present ``make top-eco``,
+passed every check of the release rebuild ``release_1_0``. The main
+figures of the three whole runs are given in the following table.
 
-=============================== ============================ ============================
-Figure                          ``pbuf_top_eco_1``           ``rebuild_1``
-=============================== ============================ ============================
-Verdict                         SIGNOFF PASS                 SIGNOFF FAIL, routing and drc
-Setup slack, worst mode, slow   +28.8 ps                     +17.2 ps
-Hold slack, worst mode, fast    +2.1 ps                      +3.3 ps
-Clock latency, skew, slow       388 ps, 85 ps                389 ps, 84 ps
-Placed cells                    52,414                       52,414
-Power, workload run             284.5 mW                     284.5 mW
-Static IR drop                  2.42% VDD, 2.03% VSS         2.42% VDD, 2.03% VSS
-Router check, DRC markers       0, 0                         175, 83
-=============================== ============================ ============================
+=============================== ===================== ====================== =====================
+Figure                          ``pbuf_top_eco_1``    ``rebuild_1``          ``release_1_0``
+=============================== ===================== ====================== =====================
+Verdict                         SIGNOFF PASS          SIGNOFF FAIL, routing  SIGNOFF PASS
+                                                      and drc
+Setup slack, worst mode, slow   +28.8 ps              +17.2 ps               +26.3 ps
+Hold slack, worst mode, fast    +2.1 ps               +3.3 ps                +3.7 ps
+Clock latency, skew, slow       388 ps, 85 ps         389 ps, 84 ps          389 ps, 83 ps
+Placed cells                    52,414                52,414                 52,414
+Power, workload run             284.5 mW              284.5 mW               284.5 mW
+Static IR drop                  2.42% VDD, 2.03% VSS  2.42% VDD, 2.03% VSS   2.42% VDD, 2.03% VSS
+Router check, DRC markers       0, 0                  175, 83                0, 0
+=============================== ===================== ====================== =====================
 
 The ECO stage (``make top-eco``) reads the routed top's SPEF at each
 corner before its SDC, because the port budgets count from the register
@@ -1863,19 +1888,22 @@ whose clock arrival is nearest the mean, and that register is chosen when
 the SDC is read. It resizes for setup with a 10 ps margin and no new
 buffers, repairs slew and capacitance with a 20% margin and hold with a
 5 ps margin, and on the routed top added 96 hold buffers and 20 slew
-buffers and resized 51 cells. It then routes only the nets that it
-changed, and the kept nets whose M1 or M2 wires cross a changed cell,
-while every other net is held as fixed special wiring with its pins
-disconnected, and puts the held wires and pins back unchanged (flow
-script ``eco_route.py``). The router is not asked to repair wires that it
-loaded from the database, which stopped it with DRT-1231 on untouched
-pins in the first form. Its own count ends at 0 after 10 minutes, but it
-does not hold its new wires to the corner-spacing and end-of-line rules
-against the held wiring, which leaves the 175 markers. Flat timing across
-both levels (``make flat-timing``) finds no miss on either form: setup
-+17.2 ps and hold +4.1 ps on ``rebuild_1``. The summed drop of both
-levels is 2.64% on VDD and 2.18% on VSS against 3% (``make
-slice-check``).
+buffers and resized 51 cells. It then takes the wires off the 331 nets
+that it changed, off the 211 kept nets whose M1 or M2 wires cross a
+changed cell, and off the nets of the three scan pins on which the router
+stopped with DRT-1231 in earlier routes of this top
+(flow/pbuf_top/eco_stop_pins.txt), and the router draws those 545 nets
+afresh on the guides of the ECO's incremental global route. Every other
+net keeps its wires as regular wiring, held to every rule, which the
+router may repair: it changed 368 of 53,376 kept nets, 224 of them clock
+nets. An attempt that stops with DRT-1231 on a new pin routes that pin's
+net afresh in the next attempt, four attempts at most
+(``flow/scripts/eco_route_attempts.sh``); in ``release_1_0`` the first
+attempt ended at 0 markers in the router's own count after 26.4 minutes at
+twelve threads. Flat timing across both levels (``make flat-timing``)
+finds no miss: setup +21.3 ps and hold +3.7 ps on ``release_1_0``. The
+summed drop of both levels is 2.64% on VDD and 2.18% on VSS against 3%
+(``make slice-check``).
 
 16.7 Known risks as built
 -------------------------
@@ -2091,13 +2119,14 @@ The items in the following table are open or known to be weak.
 ================================ ====================================================================
 Item                             State
 ================================ ====================================================================
-ECO routing                      The present ECO stage routes only the nets it changed in 10 minutes
-                                 with 0 markers in the router's own count, but sign-off's router check
-                                 finds 175 markers and the DRC deck 83, each between a routed net and
-                                 a held one (runs/rebuild_1.rst). The first form routed every net in
-                                 99 minutes and passed, after two DRT-1231 stops of the router's
-                                 repair of loaded wires (runs/pbuf_top_eco_2.rst). Both rows stand in
-                                 signoff/pending.
-Top hold margin                  Hold is met by 3.3 ps at the fast corner (4.1 ps flat), on
-                                 ``rebuild_1``.
+ECO routing                      The router's internal cause of DRT-1231 on some scan pins, when it
+                                 repairs wires loaded from a routed database, was not found. The ECO
+                                 stage routes the nets of the known pins afresh and learns new ones by
+                                 attempt (runs/pbuf_top_eco_3.rst). The router changed 368 kept nets
+                                 in repairing loaded wires; they are counted by length, not compared
+                                 shape by shape.
+Top hold margin                  Hold is met by 3.7 ps at the fast corner (3.7 ps flat), on
+                                 ``release_1_0``. The route took 1.3 ps of the ECO's 5 ps margin;
+                                 the clock-arrival causes of runs/pbuf_top_eco_2.rst, section 3,
+                                 were not removed.
 ================================ ====================================================================

@@ -235,6 +235,22 @@ is after its repair stopped.
      - n/a
      - 83
      - 7,204.0
+   * - `pbuf_top_eco_3`_
+     - ECO on the routed top, changed nets routed afresh, kept wires repaired (flow's slack)
+     - +26.3
+     - 0.0
+     - +3.7
+     - n/a
+     - n/a
+     - n/a
+   * - `release_1_0`_
+     - clean ``make signoff`` and release runs, both levels SIGNOFF PASS
+     - +26.3
+     - 0.0
+     - +3.7
+     - n/a
+     - 0
+     - 7,204.0
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -258,3 +274,5 @@ is after its repair stopped.
 .. _pbuf_top_eco_1: pbuf_top_eco_1.rst
 .. _pbuf_top_eco_2: pbuf_top_eco_2.rst
 .. _rebuild_1: rebuild_1.rst
+.. _pbuf_top_eco_3: pbuf_top_eco_3.rst
+.. _release_1_0: release_1_0.rst

@@ -90,21 +90,21 @@ of the SDC):
 The earlier runs' slack is as given in their records: sign-off's for
 ``pbuf_top_eco_1``, the flow's for the other two.
 
-===================================== ================= ================== =================
-Figure                                ``pbuf_top_eco_1`` ``pbuf_top_eco_2`` ``pbuf_top_eco_3``
-===================================== ================= ================== =================
-Nets routed afresh                    every one of      542                545
-                                      50,300
-Kept nets held                        none              53,379 as special  53,376 as regular
-                                                        wiring             wires
-Router markers, router's own count    1,770             0                  0
-Sign-off routing and DRC markers      0 and 0           175 and 83         release rebuild
-Router stops (DRT-1231)               2                 0                  0
-Router minutes                        43 in the last    15.3               39.1
+===================================== ==================== ==================== ====================
+Figure                                ``pbuf_top_eco_1``   ``pbuf_top_eco_2``   ``pbuf_top_eco_3``
+===================================== ==================== ==================== ====================
+Nets routed afresh                    every one of 50,300  542                  545
+Kept nets held                        none                 53,379 as special    53,376 as regular
+                                                           wiring               wires
+Router markers, router's own count    1,770                0                    0
+Sign-off routing and DRC markers      0 and 0              175 and 83           0 and 0
+                                                           (``rebuild_1``)      (``release_1_0``)
+Router stops (DRT-1231)               2                    0                    0
+Router minutes                        43 in the last       15.3                 39.1
                                       route of three
-Setup, slow                           +28.8 ps          +17.2 ps           +26.3 ps
-Hold, fast                            +2.1 ps           +4.1 ps            +3.7 ps
-===================================== ================= ================== =================
+Setup, slow                           +28.8 ps             +17.2 ps             +26.3 ps
+Hold, fast                            +2.1 ps              +4.1 ps              +3.7 ps
+===================================== ==================== ==================== ====================
 
 The ECO repairs hold to a 5 ps margin, and this route took 1.3 ps of it
 on the worst endpoint in the flow's view. The stage took 41.5 minutes in
