@@ -13,16 +13,18 @@ include flow/top.mk
 include flow/flat.mk
 include flow/slice.mk
 include flow/collar.mk
+include flow/refused.mk
 include tb/tb.mk
 include flow/handoff.mk
 
-.PHONY: all help ci test model model-test bench coverage mutants early pictures signoff
+.PHONY: all help ci test model model-test bench refused-bench coverage mutants early pictures signoff
 
 all: help
 
 help:
 	@echo "make ci           what CI runs: models, bench, coverage, mutants, partition placement, checks"
 	@echo "make bench        signoff lock, design and bench at both levels"
+	@echo "make refused-bench the same on release 1.1's patched top"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
@@ -51,6 +53,11 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --only lock,design,bench --out build/signoff/pbuf_bank.bench
 	$(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_J) --only lock,design,bench --out build/signoff/pbuf_top.bench
+
+# Release 1.1's bench runs on the patched copy of the sources.
+refused-bench: refused-src
+	$(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_J) --only lock,design,bench \
+	  --out build/signoff/pbuf_top_refused.bench
 
 coverage:
 	$(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_J) --only coverage --out build/signoff/pbuf_bank.coverage
@@ -104,32 +111,48 @@ SIGNOFF_BANK_J := 4
 SIGNOFF_TOP_J  := 12
 STAGE_LOG      := $(SIGNOFF_OUT)/stage_times.tsv
 STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
-STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco signoff_top top_check scan_checks \
-                  flat_timing slice_check collar_check
+STAGE_NAMES    := bank_flow signoff_bank refused_synth top_flow top_eco signoff_top refused_eco \
+                  signoff_refused top_check scan_checks flat_timing slice_check collar_check refused_checks
 
-.PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests eco-attempts-tests
+.PHONY: signoff-beside signoff-bank signoff-top-flow signoff-after-eco \
+        signoff-top signoff-refused-eco stage-times-tests eco-attempts-tests
 
+# Release 1.1 is built on release 1.0: its synthesis goes beside the top
+# flow, its ECO on the released top beside the top's sign-off run, and
+# its own sign-off run and checks follow those of 1.0.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
 	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
 	-$(MAKE) -j 2 signoff-beside
-	-$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) --out $(SIGNOFF_OUT)/pbuf_top
+	-$(MAKE) -j 2 signoff-after-eco
+	-$(STAGE) signoff_refused $(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_TOP_J) \
+	  --out $(SIGNOFF_OUT)/pbuf_top_refused
 	-$(STAGE) top_check $(MAKE) -j1 top-check top-check-tests
 	-$(STAGE) scan_checks $(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) \
 	  chain-report chain-report-top scan-sim-slice
 	-$(STAGE) flat_timing $(MAKE) -j1 flat-timing flat-check-tests
 	-$(STAGE) slice_check $(MAKE) -j1 slice-check
 	-$(STAGE) collar_check $(MAKE) -j1 collar-check collar-check-tests
+	-$(STAGE) refused_checks $(MAKE) -j1 refused-checks
 	$(PYTHON) flow/scripts/stage_times.py $(STAGE_LOG) --expect $(STAGE_NAMES)
 
 signoff-beside: signoff-bank signoff-top-flow
 
 signoff-bank:
-	$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) --out $(SIGNOFF_OUT)/pbuf_bank
+	-$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) --out $(SIGNOFF_OUT)/pbuf_bank
+	$(STAGE) refused_synth $(MAKE) -j1 refused-synth
 
 signoff-top-flow:
-	$(STAGE) top_flow $(MAKE) -j1 top-final
+	-$(STAGE) top_flow $(MAKE) -j1 top-final
 	$(STAGE) top_eco $(MAKE) -j1 top-eco
+
+signoff-after-eco: signoff-top signoff-refused-eco
+
+signoff-top:
+	$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) --out $(SIGNOFF_OUT)/pbuf_top
+
+signoff-refused-eco:
+	$(STAGE) refused_eco $(MAKE) -j1 refused-eco
 
 # ---- DRC coverage ----------------------------------------------------
 # The drc check reads a fifth of each die's windows, drawn by its seed.
@@ -190,5 +213,5 @@ eco-attempts-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
+ci: model-test bench refused-bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests

@@ -130,7 +130,9 @@ MBIST_WORK         := $(PBUF_ROOT)/build/mbist
 MBIST_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 MBIST_TOP_NETLIST  ?= $(PBUF_ROOT)/build/flow/pbuf_top/results/asap7/pbuf_top/eco/6_final.v
 MBIST_FAULTS       := $(PYTHON) $(PBUF_ROOT)/tb/mbist/run_mbist_faults.py
-MBIST_NETLISTS     := --bank-netlist $(MBIST_BANK_NETLIST) --top-netlist $(MBIST_TOP_NETLIST)
+MBIST_TOP_DESIGN   ?= $(PBUF_ROOT)/signoff/designs/pbuf_top.json
+MBIST_NETLISTS     := --bank-netlist $(MBIST_BANK_NETLIST) --top-netlist $(MBIST_TOP_NETLIST) \
+                      --top-design $(MBIST_TOP_DESIGN)
 
 mbist-faults:
 	timeout 3600 $(MBIST_FAULTS) $(MBIST_NETLISTS) --work $(MBIST_WORK)/sim --log $(MBIST_WORK)/mbist.log

@@ -217,7 +217,10 @@ def main():
     parser.add_argument("--views", default="rtl,partition_netlist,top_netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--top-design", default=LEVELS["top"][2],
+                        help="design file of the top's RTL, for a release built from patched sources")
     options = parser.parse_args()
+    LEVELS["top"] = LEVELS["top"][:2] + (options.top_design,) + LEVELS["top"][3:]
 
     missing = [tool for tool in TOOLS if shutil.which(tool) is None]
     if missing:
