@@ -274,3 +274,47 @@ check of the RTL, and every partition bench run passed in the partition's
 mutant check without a mutant. The sign-off IR check of R9 has not been
 run. The scan chain reports, the shift simulations and the four-state reset
 check cover targets of the slice and no finding of this review.
+
+5 Release 1.1 Review
+====================
+
+Section 10 of the Apricot-PBUF Architecture Plan, which adds ``REFUSED`` as
+an ECO on the released top, was reviewed in the same way as the plan of
+release 1.0, and its findings are listed in the following table.
+
++-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
+| Id  | Severity | Failing case                             | Fix or reason for none               | Covered by                     |
++=====+==========+==========================================+======================================+================================+
+| E1  | serious  | Decoding 0x024 changes the next state of | The removed cells of the replaced    | The ECO's whole sign-off run,  |
+|     |          | ``prdata`` and ``pslverr``. Their fan-in | cones are listed by name, each with  | its ``frozen`` and ``goals``   |
+|     |          | cones are copied from the resynthesized  | its reason, as exceptions of the     | items                          |
+|     |          | netlist as new cells, and the 1.0 cone   | ``[frozen]`` table. The goal allows  |                                |
+|     |          | cells lose their load and are removed.   | removal only from the replaced       |                                |
+|     |          | Each of them is a start cell, so the     | fan-in cones of changed registers.   |                                |
+|     |          | frozen placement fails, and so does a    |                                      |                                |
+|     |          | goal that allows removal only where the  |                                      |                                |
+|     |          | patch removes logic, because the patch   |                                      |                                |
+|     |          | removes no RTL logic.                    |                                      |                                |
++-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
+| E2  | minor    | Both lanes request in one cycle while    | The count rises by at most 1 a       | The extra bench's exact        |
+|     |          | the writer writes page P with P[2] = 0.  | cycle, by the OR of the two lanes'   | comparison of ``REFUSED`` with |
+|     |          | Only lane 0 is refused, because the      | refusals, and wraps after about      | its own refusal count, its     |
+|     |          | writer writes one page-table macro a     | 4.3 s.                               | assertion of at most one       |
+|     |          | cycle. A count that can rise by 2 in a   |                                      | refusal a cycle, and the       |
+|     |          | cycle has logic that never acts, a       |                                      | mutants over the patched top   |
+|     |          | mutant that ORs the two lanes survives   |                                      |                                |
+|     |          | every test, and the wrap time is 4.3 s,  |                                      |                                |
+|     |          | not 2.1 s.                               |                                      |                                |
++-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
+| E3  | minor    | The ``pclk`` status copies reload every  | ``REFUSED`` takes the age rule of    | The extra bench's check of the |
+|     |          | three ``pclk`` cycles. Four reads in a   | the other status registers, at most  | age of ``REFUSED`` against its |
+|     |          | row of ``OCCUPANCY``, ``DROPPED``,       | 70 ``clk`` cycles old at the access  | own refusal count              |
+|     |          | ``DISCARDED`` and ``REFUSED`` return     | phase, and reads of different        |                                |
+|     |          | three different snapshots. A rule that   | registers may return different       |                                |
+|     |          | all four come from one ``clk`` cycle     | snapshots.                           |                                |
+|     |          | gives software nothing, and a bench      |                                      |                                |
+|     |          | check built on it fails.                 |                                      |                                |
++-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
+
+The extra bench is that of release 1.1 (Apricot-PBUF Specification, section
+17.4). The runs that cover E1 to E3 have not yet been made.

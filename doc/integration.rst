@@ -391,3 +391,32 @@ Risks as built               The collar muxes in the partition's slice channels,
                              the reclaim read-modify-writes on the page-table RAMs are measured in the
                              Apricot-PBUF Specification, section 16.7.
 ============================ ==============================================================================
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the read-only counter ``REFUSED`` at APB offset 0x024 and
+changes only the top, as an ECO on the released top database
+(Apricot-PBUF Specification, section 17). The partition views and GDS are
+those of release 1.0. The views of the 1.1 top are written from the
+database of the ECO variant ``refused``, and the ECO's sign-off holds its
+ports, pins and outline to those of release 1.0.
+
+The new register is given in the following table. Its rules are given in
+the Apricot-PBUF Interface Specification, section 9.
+
+====== =========== ====== ===== ========== ===============================================
+Offset Name        Access Reset Cleared by Content
+====== =========== ====== ===== ========== ===============================================
+0x024  ``REFUSED`` RO     0     ``rst_n``  Cycles in which the writer refused a reclaim
+                                           lane's page-table request, wrapping at 2^32
+====== =========== ====== ===== ========== ===============================================
+
+Software reads ``REFUSED`` at the start and at the end of an interval and
+takes the difference modulo 2^32. Divided by the ``clk`` cycles of the
+interval, it gives the share of cycles in which reclaim lost a page-table
+access to the writer, which bring-up uses to set ``BATCH_WINDOW`` and to
+judge a packet mix. The interval must be shorter than the 4.3 s in which the
+count wraps, and each value read is up to 70 ``clk`` cycles old. A read of
+0x024 gives ``pslverr`` at 1 on release 1.0, which tells the two releases
+apart.

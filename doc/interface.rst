@@ -382,7 +382,12 @@ Offset Name            Access Reset value
 0x018  ``OCCUPANCY``   RO     0x0000_0000
 0x01C  ``DROPPED``     RO     0x0000_0000
 0x020  ``DISCARDED``   RO     0x0000_0000
+0x024  ``REFUSED``     RO     0x0000_0000
 ====== =============== ====== ===========
+
+``REFUSED`` was added in release 1.1. In release 1.0 offset 0x024 is not
+mapped and gives ``pslverr`` at 1, as every offset outside the table does.
+Every other offset behaves in release 1.1 as in release 1.0.
 
 The fields are given in the following table. Bits that are not listed read 0
 and ignore writes.
@@ -412,6 +417,8 @@ Register        Bits Field            Cleared by             Content
 ``DROPPED``     15:0 records          ``rst_n``              Span records dropped by the reclaim engine, saturating at
                                                              0xFFFF
 ``DISCARDED``   15:0 packets          ``rst_n``              Packets with replication count 0, saturating at 0xFFFF
+``REFUSED``     31:0 cycles           ``rst_n``              Cycles in which the writer refused a reclaim lane's page-table
+                                                             request, wrapping at 2^32
 =============== ==== ================ ====================== ================================================================
 
 Register accesses follow these rules.
@@ -428,14 +435,32 @@ Register accesses follow these rules.
   completed, so it equals the number of pages with a record only while no
   packet is partly written.
 * ``MBIST_STAT``, ``MBIST_FAIL0``, ``MBIST_FAIL1``, ``OCCUPANCY``,
-  ``DROPPED`` and ``DISCARDED`` show values that were current in ``clk`` at
-  most 70 ``clk`` cycles before the access phase of the read. The MBIST unit
-  bench measured 59.
+  ``DROPPED``, ``DISCARDED`` and ``REFUSED`` show values that were current
+  in ``clk`` at most 70 ``clk`` cycles before the access phase of the read.
+  The MBIST unit bench measured 59. Reads of different registers may return
+  values of different snapshots, even when they follow each other.
 * While a start is on its way to ``clk``, ``MBIST_STAT`` reads busy 1, done 0
   and fail 0, and the fail registers read 0. If the start is refused, the
   previous values return once the answer has crossed back, a few ``pclk``
   cycles later.
 * A write to ``CONFIG`` reaches ``clk`` within about four ``pclk`` cycles.
+
+``REFUSED`` counts the cycles in which a reclaim request loses to the
+writer on the page-table RAMs. A reclaim lane's request is refused in every cycle in which
+the writer writes the same page-table macro, and it is retried unchanged, so
+a request that is refused in n cycles adds n and a granted request adds
+nothing. The writer writes one page-table macro a cycle, so at most one lane
+is refused in a cycle and the count rises by at most 1 a cycle. Lane
+requests that are still pending in an MBIST drain are counted like any
+other. The count wraps from 0xFFFF_FFFF to 0, which takes about 4.3 s at
+1.0 GHz. Software therefore reads ``REFUSED`` twice and takes the difference
+modulo 2^32, which is the number of refused cycles between the two reads
+while they are less than 4.3 s apart. Each value read obeys the 70-cycle age
+rule above.
+
+Under each reset alone, during an MBIST run and at the first access after a
+reset, ``REFUSED`` behaves exactly as ``DROPPED``, except that it wraps
+where ``DROPPED`` saturates.
 
 10 Ordering and Collisions
 ==========================

@@ -294,6 +294,13 @@ count, or whose head is a middle page of a packet, is not detected.
 ``DROPPED`` counts records, because a span that merged n records adds n when
 it ends early, and it saturates at 0xFFFF.
 
+Release 1.1 counts the cycles in which the writer refuses a lane request
+in ``REFUSED``, beside ``DROPPED``. The OR of the two lanes' refusals is
+registered and then added to a 32-bit count that wraps, so the adder stays
+off the page-table grant path and the count trails a refusal by one cycle.
+Because the writer writes one page-table macro a cycle, at most one lane is
+refused in a cycle. The core reset clears the count.
+
 2.6 Page table
 --------------
 
@@ -337,6 +344,11 @@ MBIST start command to ``clk``, and presents the ``clk`` counters and the
 MBIST status as snapshots that a handshake refreshes continuously. Its
 registers and access rules are given in the Apricot-PBUF Interface
 Specification, section 9.
+
+In release 1.1 the status snapshot grows from 42 to 74 bits, with
+``REFUSED`` in its top 32 bits above ``OCCUPANCY``, ``DROPPED`` and
+``DISCARDED``. The ``pclk`` side holds a 32-bit copy of ``REFUSED``, loaded
+with the other status copies, and decodes offset 0x024.
 
 2.9 Memories
 ------------
@@ -401,7 +413,8 @@ Start acknowledge      ``clk``  ``pclk`` Level through ``pbuf_sync``, with a hel
 Snapshot request       ``pclk`` ``clk``  Toggle through ``pbuf_sync``, which also loads the held
                                          ``BATCH_WINDOW`` into ``clk``
 Snapshot acknowledge   ``clk``  ``pclk`` Toggle through ``pbuf_sync``, which loads the held
-                                         ``OCCUPANCY``, ``DROPPED`` and ``DISCARDED`` into ``pclk``
+                                         ``OCCUPANCY``, ``DROPPED``, ``DISCARDED`` and, in release
+                                         1.1, ``REFUSED`` into ``pclk``
 Run busy               ``clk``  ``pclk`` Level through ``pbuf_sync``
 Run done               ``clk``  ``pclk`` Level through ``pbuf_sync``, whose rising edge loads the held
                                          39 fail bits into ``pclk``
@@ -437,7 +450,8 @@ in the following table.
 |                   | buffers, outstanding reads, span logs,   |                        | and ``rd_valid`` are 0. APB    |
 |                   | batch table, allocated map,              |                        | keeps working.                 |
 |                   | ``OCCUPANCY``, ``DROPPED``,              |                        |                                |
-|                   | ``DISCARDED`` and the MBIST run state    |                        |                                |
+|                   | ``DISCARDED``, ``REFUSED`` (release 1.1) |                        |                                |
+|                   | and the MBIST run state                  |                        |                                |
 +-------------------+------------------------------------------+------------------------+--------------------------------+
 | ``presetn`` alone | ``CONFIG``, which returns to 64, and the | All ``clk`` state,     | ``pready`` is 0. Traffic ports |
 |                   | MBIST done and fail bits                 | traffic and a run in   | keep working.                  |
@@ -1134,10 +1148,11 @@ Top region utilization under 10%                      22.9% placed, taps include
 ====================== ============================== ==========================================
 
 The top region carries the wide buses between the units and the
-partitions, spare cells and decap. The writer lies at the west end by the
-ingress pins and the crossbar output registers at the east end by the
-egress pins, with the scheduler, page table, free list and reclaim engine
-between them. The span logs sit near the east end.
+partitions, and the fill of its free area includes decap cells. The flow
+places no spare cells there (section 16.8). The writer lies at the west end
+by the ingress pins and the crossbar output registers at the east end by
+the egress pins, with the scheduler, page table, free list and reclaim
+engine between them. The span logs sit near the east end.
 
 The top macros are placed as given in the following table. All are
 unmirrored (R0) with their pins facing west, toward the logic that drives
@@ -2065,13 +2080,15 @@ Cells written and read per 1,000 cycles, single-cell packets 573 and 1,734      
 Pages written near full, single-cell packets                 717 in 1,500 cycles, 64 free    bench run ``short``
 ============================================================ =============================== ======================
 
-No bench counts the reclaim requests that the writer refuses, so the share
-of page-table cycles lost to conflicts was not measured. The worst slack of
-the paths around the page-table RAMs is given in the following table, for
-the top alone. Flat timing gives the same figures, because every path lies
-in the top. The lane request registers are ``rc_*`` and ``request_*``, and
-the read and write-queue registers ``read_*``, ``held_*`` and ``push_*``,
-all in ``u_reclaim.u_walk.g_lane[m].u_lane``.
+Release 1.0 counts no reclaim request that the writer refuses, so its runs
+did not measure the share of page-table cycles lost to conflicts. Release
+1.1 measures it with ``REFUSED`` and with the bench figure
+``refused_per_kcycle`` (section 17.4). The worst slack of the paths around
+the page-table RAMs is given in the following table, for the top alone.
+Flat timing gives the same figures, because every path lies in the top.
+The lane request registers are ``rc_*`` and ``request_*``, and the read and
+write-queue registers ``read_*``, ``held_*`` and ``push_*``, all in
+``u_reclaim.u_walk.g_lane[m].u_lane``.
 
 ======================================================== ===== ============== ==========================================
 Endpoints                                                Pins  Setup, hold    Worst path
@@ -2129,4 +2146,147 @@ Top hold margin                  Hold is met by 3.7 ps at the fast corner (3.7 p
                                  ``release_1_0``. The route took 1.3 ps of the ECO's 5 ps margin;
                                  the clock-arrival causes of runs/pbuf_top_eco_2.rst, section 3,
                                  were not removed.
+Spare cells                      The flow places no spare cells in the top region. Every later change
+                                 of the logic, release 1.1 included, therefore needs new base layers
+                                 (a change of the cell layers, not metal only).
 ================================ ====================================================================
+
+17 Release 1.1
+==============
+
+Release 1.1 adds one read-only APB counter, ``REFUSED`` at offset 0x024, to
+the signed-off slice of release 1.0. It is made as a functional ECO on the
+released top database. The partitions are unchanged and keep the sign-off,
+views and databases of release 1.0.
+
+17.1 Reason
+-----------
+
+The third known risk of the requirements is the contention between the
+reclaim read-modify-writes and the writer's entry writes on the single-port
+page-table RAMs. The writer wins every conflict, and a refused lane request
+retries unchanged (section 2.5). Release 1.0 counts no refusals, and its
+verification results state that the share of page-table cycles that
+reclaim loses to the writer was not measured (section 16.7.3). Bring-up
+needs that share to set ``BATCH_WINDOW`` and to judge a packet mix, so
+release 1.1 makes it readable over APB.
+
+17.2 Change
+-----------
+
+The register is specified in the Apricot-PBUF Interface Specification,
+section 9. The count lives in ``clk`` beside ``DROPPED`` (section 2.5) and
+crosses to ``pclk`` in the status snapshot (section 2.8). The changes of
+the RTL patch are given in the following table.
+
+========================== ==================================================================
+Module                     Change
+========================== ==================================================================
+``pbuf_reclaim``           Registered OR of the two lanes' refusals (``refusal_seen``) and the
+                           32-bit count ``refused``, both cleared by the core reset
+``pbuf_apb_core``          Status snapshot of 74 bits, with ``refused`` in bits 73:42
+``pbuf_apb_regs``          32-bit ``pclk`` copy ``refused``, loaded with the other status
+                           copies, and the read decode of 0x024
+``pbuf_apb``, ``pbuf_top`` ``refused`` carried from the reclaim engine to the APB block
+========================== ==================================================================
+
+The patch adds 97 flops to the RTL, which are the refusal register and the
+count in the reclaim engine (1 + 32), the new snapshot bits (32) and the
+``pclk`` copy (32).
+
+17.3 Implementation
+-------------------
+
+The RTL and testbench of release 1.0 stay as released, so that make still
+rebuilds its database. The patches of release 1.1 lie in ``eco/refused/``,
+and make applies them to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/refused/src``. A patch that does not apply exactly fails the
+build.
+
+The patched top is synthesized with the release's top settings and
+partition views. A script then copies the new and changed registers and
+their fan-in cones from that netlist into a copy of the released routed top
+database, as the flow variant ``refused``. Register names are kept, so that
+equivalence can match them, and no tool computes the patch. Decoding 0x024
+changes the next state of ``prdata`` and ``pslverr``, so their read-decode
+cones are replaced, and the script removes the cells of the replaced cones
+that are left without load.
+
+The steps on the database follow these rules.
+
+* New cells are placed in the free top region beside the logic that they
+  join, which is the reclaim lanes and the APB block. Every start cell is
+  locked during legalization, so none moves.
+* New flops are scan flops in the top's chains. The ``pclk`` flops join the
+  chain that holds the ``pclk`` flops (``scan_in[35]``), after its lockup
+  latch ``scan_lockup_3``. Each chain stays within 10% of the top mean.
+* New clock sinks hang on existing leaf buffers of their own clock's tree.
+* Routing is incremental. Only the changed nets and the nets that the
+  router needs are routed, and every other wire is kept.
+
+The chain balance holds in any split of the new flops. Even if all 97
+joined one chain of 876 flops, it would hold 973 against a new mean of
+(7,001 + 97) / 8 = 887.3 flops, which is 9.7% above the mean.
+
+The ECO has its own sign-off configuration,
+``signoff/pbuf_top_refused.toml``, at the locked top limits of release 1.0.
+It shares the top's settings with the configuration of release 1.0 and adds
+the items in the following table.
+
+=============== =====================================================================
+Item            Content
+=============== =====================================================================
+Equivalence     Against the resynthesized patched netlist
+``[frozen]``    Ports, pins, pin order, outline, placement and clock tree of the
+                released top database, apart from the new cells, their clock sinks
+                and the removed cells of the replaced cones, each listed with its
+                reason
+Goals           No start cell moved and cells removed only from the replaced fan-in
+                cones of changed registers, with the cells added, the cells removed
+                and the nets rerouted recorded
+Crossing        The snapshot into the ``pclk`` copy of ``REFUSED``, qualified by the
+                synchronized acknowledge toggle
+=============== =====================================================================
+
+Both releases build from one checkout. ``make signoff`` rebuilds release
+1.0 and runs its sign-off as before, synthesizes the patched top beside the
+top flow, and takes the released top through the ECO. It then runs the
+sign-off of release 1.1 and the project's own checks on the ECO's database,
+which are the chain report and scan shift of all 40 chains, flat timing,
+the summed drop and Vt mix, the collar check and MBIST with planted faults.
+
+17.4 Verification
+-----------------
+
+The checks that release 1.1 adds to those of release 1.0 are given in the
+following table.
+
++---------------------------+----------------------------------------------------------------+
+| Check                     | Content                                                        |
++===========================+================================================================+
+| Extra bench of the ECO's  | Compares ``REFUSED`` exactly with its own count of refused     |
+| sign-off configuration    | lane requests, taken from the lanes' requests and grants,      |
+|                           | after the workload, short-packet and near-full runs. It        |
+|                           | asserts at most one refusal a cycle, checks the age of         |
+|                           | ``REFUSED`` against its own count, and prints the refused      |
+|                           | cycles per 1,000 cycles as the FIGURE line                     |
+|                           | ``refused_per_kcycle``, which no limit bounds.                 |
++---------------------------+----------------------------------------------------------------+
+| Resets and MBIST          | Each reset alone in mid-traffic, with a read of ``REFUSED`` in |
+|                           | the first cycle after it ends, and an MBIST run, each checked  |
+|                           | against the rule for ``DROPPED``                               |
++---------------------------+----------------------------------------------------------------+
+| Wrapping                  | A unit bench of the counter at full width, preloaded near      |
+|                           | 2^32, because 2^32 cycles cannot be simulated                  |
++---------------------------+----------------------------------------------------------------+
+| Mutants                   | Drawn over the patched top                                     |
++---------------------------+----------------------------------------------------------------+
+| Sign-off                  | The whole run of ``signoff/pbuf_top_refused.toml``, with its   |
+|                           | ``frozen`` and ``goals`` items                                 |
++---------------------------+----------------------------------------------------------------+
+| Own checks                | The checks of section 17.3 on the ECO's database and netlists, |
+|                           | and the hand-off views written from the ECO's database         |
++---------------------------+----------------------------------------------------------------+
+
+Release 1.1 has not yet been run through these checks, so this section
+gives no measured figure.
