@@ -14,6 +14,7 @@ include flow/flat.mk
 include flow/slice.mk
 include flow/collar.mk
 include flow/refused.mk
+include tb/refused.mk
 include tb/tb.mk
 include flow/handoff.mk
 
@@ -25,6 +26,7 @@ help:
 	@echo "make ci           what CI runs: models, bench, coverage, mutants, partition placement, checks"
 	@echo "make bench        signoff lock, design and bench at both levels"
 	@echo "make refused-bench the same on release 1.1's patched top"
+	@echo "make refused-extra-bench  release 1.1's exact REFUSED bench on the patched RTL"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
@@ -213,5 +215,5 @@ eco-attempts-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench refused-bench coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
+ci: model-test bench refused-bench refused-extra-bench refused-extra-bench-tests coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests
