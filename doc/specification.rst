@@ -2083,7 +2083,8 @@ Pages written near full, single-cell packets                 717 in 1,500 cycles
 Release 1.0 counts no reclaim request that the writer refuses, so its runs
 did not measure the share of page-table cycles lost to conflicts. Release
 1.1 measures it with ``REFUSED`` and with the bench figure
-``refused_per_kcycle`` (section 17.4). The worst slack of the paths around
+``refused_per_kcycle`` (section 17.4). In the workload run of the patched
+top-level bench, a lane is refused in 38 of every 1,000 cycles. The worst slack of the paths around
 the page-table RAMs is given in the following table, for the top alone.
 Flat timing gives the same figures, because every path lies in the top.
 The lane request registers are ``rc_*`` and ``request_*``, and the read and
@@ -2258,35 +2259,53 @@ the summed drop and Vt mix, the collar check and MBIST with planted faults.
 17.4 Verification
 -----------------
 
-The checks that release 1.1 adds to those of release 1.0 are given in the
-following table.
+The patched top-level testbench checks ``REFUSED`` at the ports. It reads
+0x024 without an error and 0x028 with one, shows that a write to 0x024
+changes nothing, and checks the register under each reset alone, with a
+read in the first cycle after the reset ends, and across MBIST runs on an
+idle slice and in mid-traffic, against the rule for ``DROPPED``. It also
+checks the bounds that the ports give. The count never falls, rises by at
+most one a cycle, never by more than the page-table entries that the
+writer can have written in the interval (allowing 74 cycles for the
+snapshot's age and the registered refusal), and not at all while the
+writer writes nothing. In the near-full phases of run ``short`` it must
+rise by at least a quarter of the pages written, which is a bench
+expectation from the page-table budget and not a rule of this
+specification. The workload run prints ``FIGURE refused_per_kcycle``,
+which no limit bounds.
 
-+---------------------------+----------------------------------------------------------------+
-| Check                     | Content                                                        |
-+===========================+================================================================+
-| Extra bench of the ECO's  | Compares ``REFUSED`` exactly with its own count of refused     |
-| sign-off configuration    | lane requests, taken from the lanes' requests and grants,      |
-|                           | after the workload, short-packet and near-full runs. It        |
-|                           | asserts at most one refusal a cycle, checks the age of         |
-|                           | ``REFUSED`` against its own count, and prints the refused      |
-|                           | cycles per 1,000 cycles as the FIGURE line                     |
-|                           | ``refused_per_kcycle``, which no limit bounds.                 |
-+---------------------------+----------------------------------------------------------------+
-| Resets and MBIST          | Each reset alone in mid-traffic, with a read of ``REFUSED`` in |
-|                           | the first cycle after it ends, and an MBIST run, each checked  |
-|                           | against the rule for ``DROPPED``                               |
-+---------------------------+----------------------------------------------------------------+
-| Wrapping                  | A unit bench of the counter at full width, preloaded near      |
-|                           | 2^32, because 2^32 cycles cannot be simulated                  |
-+---------------------------+----------------------------------------------------------------+
-| Mutants                   | Drawn over the patched top                                     |
-+---------------------------+----------------------------------------------------------------+
-| Sign-off                  | The whole run of ``signoff/pbuf_top_refused.toml``, with its   |
-|                           | ``frozen`` and ``goals`` items                                 |
-+---------------------------+----------------------------------------------------------------+
-| Own checks                | The checks of section 17.3 on the ECO's database and netlists, |
-|                           | and the hand-off views written from the ECO's database         |
-+---------------------------+----------------------------------------------------------------+
+The top-level testbench cannot see a lane's request, because it also runs
+on the flat netlist. The exact comparison is therefore made by a bench of
+its own, ``tb/pbuf_refused_tb.sv`` (``make refused-extra-bench``), which
+counts the cycles with a lane request and no grant at the top's page-table
+ports and compares ``REFUSED``, read over APB, with that count after
+workload, short-packet and near-full traffic, after each reset alone, and
+across MBIST. It asserts that no two lanes are refused in one cycle, and
+shows wrapping at full width by preloading the count at 0xFFFF_FFC0. This
+bench reaches inside the top, which the mutant check of the sign-off
+command flattens, so it is run by make and counts for neither the
+coverage nor the mutant figures.
 
-Release 1.1 has not yet been run through these checks, so this section
-gives no measured figure.
+The results on the patched RTL are given in the following table.
+
+================================ ================================== =================================
+Check                            Result                             Run
+================================ ================================== =================================
+Top-level bench, 12 runs         every run passes, every 1.0        ``make refused-bench``
+                                 figure unchanged
+``refused_per_kcycle``           38 in the workload run             ``make refused-bench``
+Exact bench, 6 runs              every run passes                   ``make refused-extra-bench``
+Bad counters                     a counter of requests and a        ``make refused-extra-bench-tests``
+                                 saturating counter both fail
+Coverage, lines and branches     100% and 99.1%                     ``signoff/pbuf_top_refused.toml``
+Mutants, all and control         28 of 30 and 18 of 20              ``signoff/pbuf_top_refused.toml``
+================================ ================================== =================================
+
+Only one mutant of the default draw lies in the new logic (bit 32 of the
+snapshot stuck at 1), and run ``near_empty`` catches it. The survivors are
+those of release 1.0 (section 16.3). A counter that adds both lanes'
+refusals instead of their OR behaves exactly as the design, because two
+lanes are never refused together (design review row E2), so no test can
+tell them apart. The top-level bench does not see wrapping, saturation or
+a stuck count bit above about bit 11, because its counts stay below 4,096.
+These are found only by the exact bench, which a release does not count.
