@@ -26,11 +26,11 @@ pbuf_top,core_area_um2,78251.2
 pbuf_top,die_area_um2,78251.2
 pbuf_top,excepted_endpoints,410
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,0.002141
+pbuf_top,hold_slack_ns,0.003695
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
 pbuf_top,power_mw,284.505
-pbuf_top,setup_slack_ns,0.028828
+pbuf_top,setup_slack_ns,0.026252
 pbuf_top,synth_cells,43177
 pbuf_top,timed_endpoints,51111
 pbuf_top,wire_length_um,687671
