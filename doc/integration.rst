@@ -387,6 +387,8 @@ DRC and LVS                  With further seeds, the kit's DRC deck ran on at le
 Scan                         The top has no lockup latch where a chain changes clock-gate branch within
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
                              signed off.
+Spare cells                  The top region holds no spare cells, so every later change of the logic,
+                             release 1.1 included, needs new base layers and not metal alone.
 Risks as built               The collar muxes in the partition's slice channels, the six-cycle read and
                              the reclaim read-modify-writes on the page-table RAMs are measured in the
                              Apricot-PBUF Specification, section 16.7.

@@ -90,3 +90,105 @@ refused-checks:
 	$(MAKE) -j1 COLLAR_TOP=$(REFUSED_RESULTS)/6_final.v COLLAR_WORK=$(REFUSED_CHECKS)/collar collar-check
 	$(MAKE) -j1 MBIST_TOP_NETLIST=$(REFUSED_RESULTS)/6_final.v MBIST_WORK=$(REFUSED_CHECKS)/mbist \
 	  MBIST_TOP_DESIGN=$(PBUF_ROOT)/signoff/designs/pbuf_top_refused.json mbist-faults
+
+# ==== ECO on the released top
+
+include $(PBUF_FLOW)/pbuf_top/refused.mk
+
+.PHONY: refused-eco refused-eco-tests
+
+# ====================================================================
+# Settings
+# ====================================================================
+
+# The released top is the 1.0 flow folder of this build. REFUSED_RELEASE
+# may name another build's top folder, which is then only read.
+REFUSED_RELEASE ?= $(TOP_WORK)
+REFUSED_START   := $(REFUSED_RELEASE)/results/asap7/pbuf_top/eco
+REFUSED_NETLIST := $(REFUSED_RELEASE)/results/asap7/pbuf_top/base/1_2_yosys.v
+REFUSED_CHAINS  := $(REFUSED_RELEASE)/reports/asap7/pbuf_top/base/scan_chains.txt
+ifeq ($(REFUSED_RELEASE),$(TOP_WORK))
+REFUSED_NEEDS   := $(TOP_ECO_GDS)
+else
+REFUSED_NEEDS   := $(REFUSED_START)/6_final.odb
+endif
+
+REFUSED_LOGS    := $(TOP_WORK)/logs/asap7/pbuf_top/refused
+REFUSED_GDS     := $(REFUSED_RESULTS)/6_final.gds
+REFUSED_PATCH   := $(REFUSED_RESULTS)/6_0_refused_patch.json
+
+# Routing takes the top's route threads. A development run may set fewer.
+REFUSED_ECO_CORES ?= $(TOP_ROUTE_CORES)
+REFUSED_ORFS       = $(TOP_ORFS) FLOW_VARIANT=refused NUM_CORES=$(REFUSED_ECO_CORES)
+
+# ---- Cone comparison -------------------------------------------------
+REFUSED_LEF     = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                  $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64, \
+                    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+                  $(TOP_VIEW_DIR)/pbuf_bank.lef
+REFUSED_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT, \
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
+REFUSED_CONES   = $(PYTHON_EXE) $(PBUF_FLOW)/scripts/refused_cones.py --lef $(REFUSED_LEF) \
+                  --liberty $(REFUSED_LIBERTY) \
+                  --new $(foreach name,$(PBUF_REFUSED_NEW),'$(name)') \
+                  --changed $(foreach name,$(PBUF_REFUSED_CHANGED),'$(name)')
+
+# ====================================================================
+# ECO
+# ====================================================================
+
+# The cones of the new and changed registers are copied from the patched
+# netlist into the released top (refused_eco.py), whose changed nets the
+# release's own ECO route then draws. The release's ECO script, in its
+# check mode, times the extracted result.
+STAMP_refused_eco = $(PBUF_FLOW)/scripts/refused_cones.py $(PBUF_FLOW)/scripts/refused_eco.py \
+                    $(PBUF_FLOW)/pbuf_top/refused.mk $(PBUF_FLOW)/scripts/eco_route.py \
+                    $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(PBUF_FLOW)/pbuf_top/eco.mk \
+                    $(PBUF_FLOW)/pbuf_top/eco_stop_pins.txt
+
+refused-eco: $(REFUSED_GDS)
+
+$(REFUSED_GDS): $(REFUSED_NEEDS) $(REFUSED_SYNTH) $(TOP_WORK)/pbuf_top_flow.sdc $(call stamp,refused_eco)
+	rm -rf $(REFUSED_RESULTS) $(REFUSED_REPORTS) $(REFUSED_LOGS)
+	mkdir -p $(REFUSED_RESULTS) $(REFUSED_REPORTS) $(REFUSED_LOGS)
+	$(REFUSED_CONES) --released $(REFUSED_NETLIST) --patched $(REFUSED_SYNTH) \
+	  --report $(REFUSED_REPORTS)/refused_cones.rpt --patch $(REFUSED_PATCH) --work $(REFUSED_RESULTS)
+	$(REFUSED_ORFS) PBUF_REFUSED_SOURCE=$(REFUSED_START) PBUF_REFUSED_PATCH=$(REFUSED_PATCH) \
+	  PBUF_REFUSED_CHAINS=$(REFUSED_CHAINS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/refused_eco.py \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	bash $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(REFUSED_RESULTS) $(REFUSED_LOGS) $(TOP_ECO_ATTEMPTS) \
+	  $(REFUSED_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py
+	$(REFUSED_ORFS) do-6_final.sdc do-6_report
+	$(REFUSED_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_refused_timing PBUF_ECO_CHECK=1
+	$(REFUSED_ORFS) do-gds
+
+# ====================================================================
+# Bad inputs
+# ====================================================================
+
+# Case $(1) compares the released netlist with a copy of the patched one,
+# edited first by tests/cases/$(1).sh where there is one. The comparison
+# must $(2) and print $(3). The unedited copy must pass, so that each
+# failure comes from its edit alone.
+REFUSED_CASES := $(PBUF_ROOT)/build/eco/refused/cases
+define refused_case
+	@rm -rf $(REFUSED_CASES)/$(1) && mkdir -p $(REFUSED_CASES)/$(1)
+	@cp $(REFUSED_SYNTH) $(REFUSED_CASES)/$(1)/patched.v
+	@if [ -f tests/cases/$(1).sh ]; then sh tests/cases/$(1).sh $(REFUSED_CASES)/$(1)/patched.v \
+	  $(REFUSED_NETLIST) || { echo "FAIL $(1): the edit did not apply"; exit 1; }; fi
+	@$(REFUSED_CONES) --released $(REFUSED_NETLIST) --patched $(REFUSED_CASES)/$(1)/patched.v \
+	  --report $(REFUSED_CASES)/$(1)/cones.rpt --work $(REFUSED_CASES)/$(1) > $(REFUSED_CASES)/$(1)/cones.log 2>&1; \
+	  status=$$?; \
+	  if [ "$(2)" = pass ] && [ $$status -ne 0 ]; then echo "FAIL $(1): the comparison failed"; exit 1; fi; \
+	  if [ "$(2)" = fail ] && [ $$status -eq 0 ]; then echo "FAIL $(1): the comparison passed"; exit 1; fi; \
+	  grep -qF -- '$(3)' $(REFUSED_CASES)/$(1)/cones.log || { echo "FAIL $(1): no '$(3)'"; exit 1; }
+	@echo "ok   $(1)"
+endef
+
+refused-eco-tests: $(REFUSED_SYNTH)
+	$(call refused_case,refused_cones_clean,pass,PASS refused cones)
+	$(call refused_case,refused_cones_extra_change,fail,unexpected change of register u_apb.u_regs.window[0])
+	$(call refused_case,refused_cones_extra_register,fail,unexpected new register u_apb.u_regs.spare)
+	$(call refused_case,refused_cones_patch_missing,fail,expected change of register u_apb.u_regs.pslverr not found)
+	$(call refused_case,refused_cones_garbled_netlist,fail,unparsed text)
+	@echo "PASS refused-eco-tests: the comparison passed on the patched netlist and failed on every bad input"

@@ -251,6 +251,22 @@ is after its repair stopped.
      - n/a
      - 0
      - 7,204.0
+   * - `rebuild_2`_
+     - clean ``make signoff`` of release 1.0, both levels SIGNOFF PASS
+     - +26.3
+     - 0.0
+     - +3.7
+     - n/a
+     - 0
+     - 7,204.0
+   * - `refused_eco_1`_
+     - release 1.1 ECO on the released top, route stopped at pass 5
+     - +26.3 (edit, placed spans)
+     - 0.0
+     - +3.7 (edit)
+     - n/a
+     - 82 router markers after 5 passes, stopped
+     - n/a
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -276,3 +292,5 @@ is after its repair stopped.
 .. _rebuild_1: rebuild_1.rst
 .. _pbuf_top_eco_3: pbuf_top_eco_3.rst
 .. _release_1_0: release_1_0.rst
+.. _rebuild_2: rebuild_2.rst
+.. _refused_eco_1: refused_eco_1.rst

@@ -38,6 +38,25 @@ two units. The colours of both pictures are given in the following table.
 Status
 ------
 
+Release 1.1 adds the read-only counter `REFUSED` at APB offset 0x024 (the
+interface specification's section 9), made as a functional ECO on the
+released top, and is not signed off. Its RTL and testbench patches in
+`eco/refused/`, the patched top's synthesis, the ECO scripts
+(`make refused-eco`) and its own sign-off configuration
+`signoff/pbuf_top_refused.toml` are in place. The patched benches pass
+(`make refused-bench`, `make refused-extra-bench`), with coverage 100% of
+lines and 99.1% of branches and mutants 28 of 30 and 18 of 20 over the
+patched top, and the workload run measures 38 refused cycles per 1,000
+(`FIGURE refused_per_kcycle`). The ECO's first route had not ended
+(record `runs/refused_eco_1.rst`), so its sign-off run and own checks
+have not been run, and `signoff/pending` lists them. The partitions are
+unchanged in 1.1.
+
+Release 1.0 is commit f4b3eeb, with its figures from the build of commit
+983cc0c's content (record `runs/release_1_0.rst`), and its rebuild in
+this build folder repeated every figure (record `runs/rebuild_2.rst`).
+The rest of this section and the table below are release 1.0's.
+
 Both levels are signed off. One `make signoff` from a clean clone into an
 empty build folder (record `runs/release_1_0.rst`, content of commit
 983cc0c, 150 minutes) rebuilt both levels to GDS, the top's ECO included,
@@ -53,8 +72,7 @@ checks all pass on that build: the placed top's floorplan check, the
 chain reports and the scan shift of all 40 chains through the routed
 netlists, flat timing across both levels, the summed drop and Vt mix
 (`make slice-check`), the collar check and MBIST with planted faults.
-`signoff/pending` and `tb/pending` hold no rows. Release 1.0 is tagged
-`v1.0`; its record gives each stage's wall time, the hand-off run and the
+Its record gives each stage's wall time, the hand-off run and the
 drc windows covered (50% of the partition's, 38% of the top's). The known
 weaknesses are listed in the specification's section 16.8 and the
 integration notes' section 8.
@@ -96,7 +114,7 @@ CI on every landing; the flow figures come from the same RTL.
 | Flat timing across both levels | no violation | setup +21.3 ps, hold +3.7 ps (fast) | `make flat-timing`, runs/release_1_0.rst |
 | Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,132 cycles | `make signoff`, runs/release_1_0.rst |
 
-`signoff/pending` and `tb/pending` hold no rows. The mutants that survive,
+For release 1.0, `signoff/pending` and `tb/pending` held no rows. The mutants that survive,
 and why, are listed in the specification's section on verification results.
 
 Tools
@@ -117,7 +135,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the Python model tests, `signoff run --only lock,design,bench`,
-coverage and mutants at both levels, the partition flow through placement
+release 1.1's benches on the patched copy of the sources
+(`refused-bench`, `refused-extra-bench` and its bad inputs), coverage and
+mutants at both levels, the partition flow through placement
 with its checks (each of which is seen to fail on a bad input in
 `tests/cases/`), and `signoff run --early` on both levels. Other targets are
 listed by `make help`. `make signoff` rebuilds both levels to GDS, runs
@@ -130,6 +150,9 @@ and reports that chip integration receives, `make mbist-faults` runs
 MBIST with planted macro faults on the RTL and the final netlists, `make
 collar-check` holds both final netlists to the collar structure, and
 `make drc-coverage` runs the drc check alone with further seeds.
+`make refused-eco-tests` (the cone comparison on its bad inputs, about
+35 minutes with the patched synthesis) and `--early` on the patched top
+run outside CI, to keep CI near 30 minutes.
 `build/` is a link to a folder under `/var/cache`
 made by hand; `make` rebuilds every result from the committed files.
 
