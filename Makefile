@@ -120,13 +120,15 @@ STAGE_NAMES    := bank_flow signoff_bank refused_synth top_flow top_eco signoff_
         signoff-top signoff-refused-eco stage-times-tests eco-attempts-tests
 
 # Release 1.1 is built on release 1.0: its synthesis goes beside the top
-# flow, its ECO on the released top beside the top's sign-off run, and
-# its own sign-off run and checks follow those of 1.0.
+# flow, its ECO on the released top after the top's sign-off run, and its
+# own sign-off run and checks follow those of 1.0. The ECO does not go
+# beside the sign-off run: its route alone holds about 22 GB, and a second
+# large job beside it has run this machine out of memory.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
 	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
 	-$(MAKE) -j 2 signoff-beside
-	-$(MAKE) -j 2 signoff-after-eco
+	-$(MAKE) -j 1 signoff-after-eco
 	-$(STAGE) signoff_refused $(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_TOP_J) \
 	  --out $(SIGNOFF_OUT)/pbuf_top_refused
 	-$(STAGE) top_check $(MAKE) -j1 top-check top-check-tests

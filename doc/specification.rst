@@ -2216,8 +2216,10 @@ that are left without load.
 The steps on the database follow these rules.
 
 * New cells are placed in the free top region beside the logic that they
-  join, which is the reclaim lanes and the APB block. Every start cell is
-  locked during legalization, so none moves.
+  join, which is the reclaim lanes and the APB block. Each cell takes the
+  nearest 5 um square of the rows whose cell area stays within the top's
+  placement density of 0.50, so that the new cones do not crowd one spot.
+  Every start cell is locked during legalization, so none moves.
 * New flops are scan flops in the top's chains. The ``pclk`` flops join the
   chain that holds the ``pclk`` flops (``scan_in[35]``), after its lockup
   latch ``scan_lockup_3``. Each chain stays within 10% of the top mean.

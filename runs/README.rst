@@ -260,12 +260,12 @@ is after its repair stopped.
      - 0
      - 7,204.0
    * - `refused_eco_1`_
-     - release 1.1 ECO on the released top, route stopped at pass 5
+     - release 1.1 ECO on the released top, two routes stopped
      - +26.3 (edit, placed spans)
      - 0.0
      - +3.7 (edit)
      - n/a
-     - 82 router markers after 5 passes, stopped
+     - 82 router markers after 5 passes and 89 after 7, both stopped
      - n/a
 
 .. _bank_queue_depth: bank_queue_depth.rst

@@ -77,9 +77,48 @@ two ECO routes of the top must not run together on this machine. The
 four-thread route took about 9 minutes a pass after a first pass of
 about 30, and stood at 82 markers after five passes, against 2 at the
 same pass of the release's own ECO route. It was stopped there, because
-the edit was changed to buffer the scan enable of the new flops (546
-cells added, 746 nets changed, 999 nets routed afresh), and that edit's
-route had not ended when this record was written.
+the edit was changed to buffer the scan enable of the new flops.
+
+The changed edit added 546 cells (97 flops, 424 cone cells, 8 input and
+scan enable buffers, 17 repair buffers) and changed 746 nets, and its
+route, at four threads, had 999 nets to route afresh:
+
+.. code-block:: text
+
+   [INFO FLW-0830] ECO routes 999 nets afresh (250 kept nets across the 546 changed cells, 3 nets of 3 stop pins) and keeps the wires of 53331 nets
+   [INFO DRT-0199]   Number of violations = 3479.
+   [INFO DRT-0199]   Number of violations = 805.
+   [INFO DRT-0199]   Number of violations = 580.
+   [INFO DRT-0199]   Number of violations = 141.
+   [INFO DRT-0199]   Number of violations = 115.
+   [INFO DRT-0199]   Number of violations = 107.
+   [INFO DRT-0199]   Number of violations = 89.
+
+The passes took 29, 34, 11, 9, 1.4, 1.2 and 1.2 minutes. The route was
+ended by the machine's stop in its eighth pass, still at 89 markers, so
+it wrote no marker report. The release's own ECO route had stood at 2
+markers after its fourth pass.
+
+The edit's database was then read for where its new cells lay (cell area
+of the rows in 10 um squares, fill and macros left out):
+
+.. code-block:: text
+
+   new cells 546 x 83.106 109.944 y 190.35 275.13
+   bin 100-110 x 260-270: new 252 cells, util 0.84 (new 0.40)
+   bin 100-110 x 270-280: new 109 cells, util 0.27 (new 0.18)
+   bin 90-100 x 260-270: new 93 cells, util 0.52 (new 0.14)
+   bin 90-100 x 270-280: new 54 cells, util 0.12 (new 0.05)
+   bin 100-110 x 250-260: new 27 cells, util 0.55 (new 0.04)
+
+Placing each cell at the mean place of its neighbours had drawn 252 of
+the 546 cells into one 10 um square, where they raised the use of the
+rows from 0.44 to 0.84, against the top's placement density of 0.50,
+while the squares just above it stayed below 0.30. A route that keeps
+stalling near a hundred markers after the fourth pass fits such a hot
+spot, where the new nets have too few tracks to leave. The marker
+locations were not read, since the route wrote no report. The next edit
+spreads the new cells (runs/refused_eco_2.rst).
 
 4 Results
 ---------

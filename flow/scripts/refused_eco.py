@@ -320,6 +320,63 @@ for name, (x, y) in place.items():
         if box.xMin() - halo < x < box.xMax() + halo and box.yMin() - halo < y < box.yMax() + halo:
             x, y = min([(box.xMin() - halo, y), (box.xMax() + halo, y), (x, box.yMin() - halo),
                         (x, box.yMax() + halo)], key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+    place[name] = (x, y)
+
+# ---- Spreading -------------------------------------------------------
+# The mean places gather the cones in a few microns: in the edit of the
+# second route of runs/refused_eco_1.rst, 252 new cells lay in one 10 um
+# square, which they filled to 0.84 of its area, and that route stalled
+# near a hundred markers. Each new cell therefore takes the nearest
+# 5 um square of the rows whose cell area, with the cells already there,
+# stays within the top's placement density (PLACE_DENSITY). Squares on a
+# macro or its halo take none. The most connected cells go first, so the
+# cells pushed outward are those with the fewest links.
+density = float(os.environ["PLACE_DENSITY"])
+square = 5 * microns
+used = {}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or inst.getName() in by_name or not inst.isPlaced() or \
+       master.getType() not in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL", "CORE_WELLTAP"):
+        continue
+    x, y = inst.getLocation()
+    key = (x // square, y // square)
+    used[key] = used.get(key, 0) + master.getWidth() * master.getHeight()
+
+
+def square_open(key):
+    x0, y0 = key[0] * square, key[1] * square
+    if x0 < region[0] or y0 < region[1] or x0 + square > region[2] or y0 + square > region[3]:
+        return False
+    return not any(box.xMin() - halo < x0 + square and box.xMax() + halo > x0 and
+                   box.yMin() - halo < y0 + square and box.yMax() + halo > y0 for box in blocks)
+
+
+reach = 16
+offsets = sorted(((i, j) for i in range(-reach, reach + 1) for j in range(-reach, reach + 1)),
+                 key=lambda offset: (abs(offset[0]) + abs(offset[1]), offset))
+limit = density * square * square
+spread_far = 0
+for name in sorted(place, key=lambda name: (-len(links[name]), name)):
+    x, y = place[name]
+    master = by_name[name].getMaster()
+    area = master.getWidth() * master.getHeight()
+    home = (int(x) // square, int(y) // square)
+    for offset in offsets:
+        key = (home[0] + offset[0], home[1] + offset[1])
+        if square_open(key) and used.get(key, 0) + area <= limit:
+            break
+    else:
+        stop(f"no 5 um square within {reach * 5} um of {name} has room for it")
+    used[key] = used.get(key, 0) + area
+    x = min(max(x, key[0] * square + master.getWidth() / 2), (key[0] + 1) * square - master.getWidth() / 2)
+    y = min(max(y, key[1] * square + master.getHeight() / 2), (key[1] + 1) * square - master.getHeight() / 2)
+    spread_far = max(spread_far, abs(x - place[name][0]) + abs(y - place[name][1]))
+    place[name] = (x, y)
+note(f"new cells spread to 5 um squares of at most {density:.2f} use, {spread_far / microns:.1f} um at most "
+     "from their mean places")
+
+for name, (x, y) in place.items():
     inst = by_name[name]
     width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
     x = min(max(int(x - width / 2), region[0]), region[2] - width)
@@ -357,7 +414,7 @@ buffers = []
 # Loads $iterms of released net $net hang on a new buffer beside them.
 def buffered(net, iterms, name, master):
     places = [center(iterm.getInst()) for iterm in iterms]
-    buffer = create_inst(find_master(master), f"refused_{name}_{len(buffers)}")
+    buffer = create_inst(find_master(master), f"refused_{name}_buffer_{len(buffers)}")
     buffer.setLocation(int(sum(p[0] for p in places) / len(places)), int(sum(p[1] for p in places) / len(places)))
     buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(net)
@@ -672,6 +729,12 @@ for name, (master, location, orient) in start.items():
         if now != start_pins[name].get(pin) and f"{name}/{pin}" not in changed_pins:
             stop(f"start pin {name}/{pin} moved from net {start_pins[name].get(pin)} to {now}")
 added = [inst for inst in block.getInsts() if inst.getName() not in start]
+
+# A written netlist cannot give a cell and a net one name.
+net_names = {net.getName() for net in block.getNets()}
+for inst in added:
+    if inst.getName() in net_names:
+        stop(f"new cell {inst.getName()} has the name of a net")
 for inst in added:
     for iterm in inst.getITerms():
         net = iterm.getNet()
