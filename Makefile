@@ -111,26 +111,28 @@ pictures: $(BANK_GDS) $(TOP_ECO_GDS)
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_BANK_J := 4
 SIGNOFF_TOP_J  := 12
+SIGNOFF_RUN_FLAGS ?=
 STAGE_LOG      := $(SIGNOFF_OUT)/stage_times.tsv
 STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
 STAGE_NAMES    := bank_flow signoff_bank refused_synth top_flow top_eco signoff_top refused_eco \
                   signoff_refused top_check scan_checks flat_timing slice_check collar_check refused_checks
 
 .PHONY: signoff-beside signoff-bank signoff-top-flow signoff-after-eco \
-        signoff-top signoff-refused-eco stage-times-tests eco-attempts-tests
+        signoff-top signoff-refused-eco signoff-refused stage-times-tests eco-attempts-tests
 
 # Release 1.1 is built on release 1.0: its synthesis goes beside the top
-# flow, its ECO on the released top after the top's sign-off run, and its
-# own sign-off run and checks follow those of 1.0. The ECO does not go
-# beside the sign-off run: its route alone holds about 22 GB, and a second
-# large job beside it has run this machine out of memory.
+# flow, its ECO on the released top beside the top's sign-off run, and its
+# own sign-off run and checks follow those of 1.0. The ECO's route holds
+# up to 26 GB and the sign-off run about 9 GB; no second route may run
+# beside them, since two routes of the top have run this machine out of
+# memory. SIGNOFF_RUN_FLAGS=--release makes the three sign-off runs the
+# release runs, judged by the release bars.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
 	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
 	-$(MAKE) -j 2 signoff-beside
-	-$(MAKE) -j 1 signoff-after-eco
-	-$(STAGE) signoff_refused $(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_TOP_J) \
-	  --out $(SIGNOFF_OUT)/pbuf_top_refused
+	-$(MAKE) -j 2 signoff-after-eco
+	-$(STAGE) signoff_refused $(MAKE) -j1 signoff-refused
 	-$(STAGE) top_check $(MAKE) -j1 top-check top-check-tests
 	-$(STAGE) scan_checks $(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) \
 	  chain-report chain-report-top scan-sim-slice
@@ -143,7 +145,7 @@ signoff:
 signoff-beside: signoff-bank signoff-top-flow
 
 signoff-bank:
-	-$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) --out $(SIGNOFF_OUT)/pbuf_bank
+	-$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_bank
 	$(STAGE) refused_synth $(MAKE) -j1 refused-synth
 
 signoff-top-flow:
@@ -153,10 +155,15 @@ signoff-top-flow:
 signoff-after-eco: signoff-top signoff-refused-eco
 
 signoff-top:
-	$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) --out $(SIGNOFF_OUT)/pbuf_top
+	$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_top
 
 signoff-refused-eco:
 	$(STAGE) refused_eco $(MAKE) -j1 refused-eco
+
+# The ECO's configuration reads the patched testbench as well as the
+# patched RTL.
+signoff-refused: refused-src
+	$(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_top_refused
 
 # ---- DRC coverage ----------------------------------------------------
 # The drc check reads a fifth of each die's windows, drawn by its seed.

@@ -2241,9 +2241,9 @@ Item            Content
 =============== =====================================================================
 Equivalence     Against the resynthesized patched netlist
 ``[frozen]``    Ports, pins, pin order, outline, placement and clock tree of the
-                released top database, apart from the new cells, their clock sinks
-                and the removed cells of the replaced cones, each listed with its
-                reason
+                released top database, apart from the new registers (the new clock
+                sinks) and the removed cells of the replaced cones, each group listed
+                with its reason; the other new cells change none of these
 Goals           No start cell moved and cells removed only from the replaced fan-in
                 cones of changed registers, with the cells added, the cells removed
                 and the nets rerouted recorded

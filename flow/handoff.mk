@@ -14,17 +14,24 @@
 # Settings
 # ====================================================================
 
-HANDOFF_DIR   := $(PBUF_ROOT)/build/handoff
+# A release other than 1.0 names its own top database and the folders of
+# its sign-off run and own checks (handoff-refused in flow/refused.mk).
+HANDOFF_RELEASE     ?= 1.0
+HANDOFF_DIR         ?= $(PBUF_ROOT)/build/handoff
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+HANDOFF_SIGNOFF     ?= $(PBUF_ROOT)/build/signoff
+HANDOFF_FLAT        ?= $(PBUF_ROOT)/build/flat
+HANDOFF_SCAN        ?= $(PBUF_ROOT)/build/scan
+HANDOFF_MBIST_LOG   ?= $(PBUF_ROOT)/build/mbist/mbist.log
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_CORES := 4
-HANDOFF_MBIST_LOG ?= $(PBUF_ROOT)/build/mbist/mbist.log
 
 HANDOFF_COLLECT = $(PYTHON_EXE) $(PBUF_FLOW)/scripts/handoff_collect.py \
                   --root $(PBUF_ROOT) --out $(HANDOFF_DIR) \
                   --bank-results $(BANK_RESULTS) --bank-views $(BANK_ABSTRACT) \
-                  --top-results $(TOP_ECO_RESULTS) --top-views $(HANDOFF_SLICE_VIEWS) \
-                  --signoff $(PBUF_ROOT)/build/signoff --flat $(PBUF_ROOT)/build/flat \
-                  --scan $(PBUF_ROOT)/build/scan --mbist-log $(HANDOFF_MBIST_LOG)
+                  --top-results $(HANDOFF_TOP_RESULTS) --top-views $(HANDOFF_SLICE_VIEWS) \
+                  --signoff $(HANDOFF_SIGNOFF) --flat $(HANDOFF_FLAT) \
+                  --scan $(HANDOFF_SCAN) --mbist-log $(HANDOFF_MBIST_LOG) --release $(HANDOFF_RELEASE)
 
 # ====================================================================
 # Hand-off
@@ -52,7 +59,7 @@ HANDOFF_SLICE_FINAL := $(HANDOFF_SLICE_RUN)/results/asap7/pbuf_top/base
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_RUN)/views
 HANDOFF_SLICE_SDC   := $(PBUF_FLOW)/sdc/pbuf_top_flow.sdc $(PBUF_FLOW)/sdc/pbuf_top_interfaces.sdc
 HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE_VIEWS)/,pbuf_top.lef pbuf_top_slow.lib pbuf_top_fast.lib pbuf_top_typical.lib)
-HANDOFF_VIEW_INPUTS := $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+HANDOFF_VIEW_INPUTS := $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef \
                        $(BANK_ABSTRACT)/pbuf_bank_slow.lib $(BANK_ABSTRACT)/pbuf_bank_fast.lib \
                        $(BANK_ABSTRACT)/pbuf_bank_typical.lib $(HANDOFF_SLICE_SDC) \
                        $(PBUF_FLOW)/scripts/bank_abstract.tcl
@@ -78,7 +85,7 @@ handoff-views: $(HANDOFF_SLICE_FILES)
 $(HANDOFF_SLICE_FILES) &: $(HANDOFF_VIEW_SUMS)
 	rm -rf $(HANDOFF_SLICE_RUN)
 	mkdir -p $(HANDOFF_SLICE_FINAL) $(HANDOFF_SLICE_VIEWS)
-	ln -s $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_SLICE_FINAL)/
+	ln -s $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_SLICE_FINAL)/
 	cat $(HANDOFF_SLICE_SDC) > $(HANDOFF_SLICE_RUN)/pbuf_top_flow.sdc
 	$(HANDOFF_SLICE_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=slice_slow
 	$(HANDOFF_SLICE_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=slice_fast
@@ -101,7 +108,7 @@ $(HANDOFF_SLICE_FILES) &: $(HANDOFF_VIEW_SUMS)
 # layer of the merged partition to the partition's own GDS.
 handoff-gds:
 	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/handoff_gds.py --top-gds $(TOP_ECO_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/handoff_gds.py --top-gds $(HANDOFF_TOP_RESULTS)/6_final.gds \
 	  --bank-gds $(BANK_RESULTS)/6_final.gds --report $(HANDOFF_WORK)/gds_check.txt
 
 # ====================================================================
@@ -112,5 +119,5 @@ handoff-gds:
 # folders that flat timing reads. Each mode and corner is one sta run.
 handoff-ports:
 	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/handoff_ports.py --views $(HANDOFF_SLICE_VIEWS) \
-	  --signoff $(PBUF_ROOT)/build/signoff --def $(TOP_ECO_RESULTS)/6_final.def \
+	  --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_TOP_RESULTS)/6_final.def \
 	  --work $(HANDOFF_WORK)/ports

@@ -91,6 +91,24 @@ refused-checks:
 	$(MAKE) -j1 MBIST_TOP_NETLIST=$(REFUSED_RESULTS)/6_final.v MBIST_WORK=$(REFUSED_CHECKS)/mbist \
 	  MBIST_TOP_DESIGN=$(PBUF_ROOT)/signoff/designs/pbuf_top_refused.json mbist-faults
 
+# ---- Hand-off of release 1.1 ----------------------------------------
+# The partition's files are release 1.0's. The top's are the ECO's, with
+# its sign-off run and own checks. The sign-off and scan folders are made
+# of links, so that each level's files sit where the collector reads them.
+REFUSED_HANDOFF := $(PBUF_ROOT)/build/handoff_1_1
+
+.PHONY: handoff-refused
+
+handoff-refused:
+	test -s $(REFUSED_CHECKS)/scan/pbuf_top_chains.rpt
+	test -s $(PBUF_ROOT)/build/scan/pbuf_bank_chains.rpt
+	rm -rf $(REFUSED_CHECKS)/handoff_scan && mkdir -p $(REFUSED_CHECKS)/handoff_scan
+	ln -s $(PBUF_ROOT)/build/scan/pbuf_bank_chains.rpt $(REFUSED_CHECKS)/scan/pbuf_top_chains.rpt \
+	  $(REFUSED_CHECKS)/handoff_scan/
+	$(MAKE) -j1 HANDOFF_RELEASE=1.1 HANDOFF_DIR=$(REFUSED_HANDOFF) HANDOFF_TOP_RESULTS=$(REFUSED_RESULTS) \
+	  HANDOFF_SIGNOFF=$(REFUSED_CHECKS)/flat_signoff HANDOFF_FLAT=$(REFUSED_CHECKS)/flat \
+	  HANDOFF_SCAN=$(REFUSED_CHECKS)/handoff_scan HANDOFF_MBIST_LOG=$(REFUSED_CHECKS)/mbist/mbist.log handoff
+
 # ==== ECO on the released top
 
 include $(PBUF_FLOW)/pbuf_top/refused.mk

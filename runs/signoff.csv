@@ -34,3 +34,22 @@ pbuf_top,setup_slack_ns,0.026252
 pbuf_top,synth_cells,43177
 pbuf_top,timed_endpoints,51111
 pbuf_top,wire_length_um,687671
+pbuf_top_refused,bench_mbist_cycles,2640
+pbuf_top_refused,bench_read_cells_per_kcycle,3000
+pbuf_top_refused,bench_read_latency_cycles,6
+pbuf_top_refused,bench_reclaim_pages_per_kcycle,1693
+pbuf_top_refused,bench_refused_per_kcycle,38
+pbuf_top_refused,bench_write_cells_per_kcycle,1000
+pbuf_top_refused,cell_area_um2,7269.76
+pbuf_top_refused,core_area_um2,78251.2
+pbuf_top_refused,die_area_um2,78251.2
+pbuf_top_refused,excepted_endpoints,538
+pbuf_top_refused,exceptions,15
+pbuf_top_refused,hold_slack_ns,0.003864
+pbuf_top_refused,max_delays_ns,1
+pbuf_top_refused,period_ns,1
+pbuf_top_refused,power_mw,284.585
+pbuf_top_refused,setup_slack_ns,0.026392
+pbuf_top_refused,synth_cells,43865
+pbuf_top_refused,timed_endpoints,51693
+pbuf_top_refused,wire_length_um,702009

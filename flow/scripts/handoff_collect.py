@@ -211,6 +211,7 @@ def write_manifest(table, verdicts, options):
     lines = [
         "Apricot-PBUF hand-off",
         "",
+        f"release    {options.release}",
         f"commit     {commit}",
         f"tree       {tree}",
         f"sign-off   {', '.join(f'{level} {verdicts[level]}' for level in LEVELS)}",
@@ -244,12 +245,12 @@ def write_manifest(table, verdicts, options):
 def main():
     parser = argparse.ArgumentParser()
     for name in ("root", "out", "bank-results", "bank-views", "top-results", "top-views",
-                 "signoff", "flat", "scan", "mbist-log"):
+                 "signoff", "flat", "scan", "mbist-log", "release"):
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--check", action="store_true", help="check every input but the slice views, write nothing")
     options = parser.parse_args()
     for key, value in vars(options).items():
-        if isinstance(value, str):
+        if isinstance(value, str) and key != "release":
             setattr(options, key, os.path.abspath(value))
 
     try:
