@@ -267,6 +267,14 @@ is after its repair stopped.
      - n/a
      - 82 router markers after 5 passes and 89 after 7, both stopped
      - n/a
+   * - `refused_eco_2`_
+     - release 1.1 ECO with new cells spread, ECO configuration SIGNOFF PASS
+     - +26.4
+     - 0.0
+     - +3.9
+     - n/a
+     - 0
+     - 7,269.8
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -294,3 +302,4 @@ is after its repair stopped.
 .. _release_1_0: release_1_0.rst
 .. _rebuild_2: rebuild_2.rst
 .. _refused_eco_1: refused_eco_1.rst
+.. _refused_eco_2: refused_eco_2.rst
