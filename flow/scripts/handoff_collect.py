@@ -53,14 +53,24 @@ def deliveries(options):
          "SCAN_STAGE=6_final SCAN_TOP_RESULTS=<eco results> chain-report-top"),
     ]
     for level in LEVELS:
-        with open(os.path.join(options.root, "signoff", f"{level}.toml"), "rb") as handle:
-            modes = tomllib.load(handle).get("mode", [])
+        modes = configuration_modes(options.root, f"signoff/{level}.toml")
         if not modes:
             raise Failure(f"signoff/{level}.toml lists no mode")
         for mode in modes:
             sources = [os.path.join(options.root, name) for name in mode["sdc"]]
             table.append((f"{level}/{level}_{mode['name']}.sdc", sources, "a checkout"))
     return table
+
+
+# A configuration's modes may stand in the files that it includes.
+def configuration_modes(root, name):
+    with open(os.path.join(root, name), "rb") as handle:
+        table = tomllib.load(handle)
+    modes = list(table.get("mode", []))
+    included = table.get("include", [])
+    for included in [included] if isinstance(included, str) else included:
+        modes += configuration_modes(root, included)
+    return modes
 
 
 def sources_of(entry):
