@@ -2311,3 +2311,42 @@ lanes are never refused together (design review row E2), so no test can
 tell them apart. The top-level bench does not see wrapping, saturation or
 a stuck count bit above about bit 11, because its counts stay below 4,096.
 These are found only by the exact bench, which a release does not count.
+
+17.5 Implementation results
+---------------------------
+
+The ECO on the released top database added 542 cells (97 flops, 424 cone
+cells, 7 input and scan enable buffers and 14 repair buffers) and removed
+the 137 cells of the replaced cones. No start cell moved or changed size.
+The new cells were spread to 5 um squares within the placement density of
+0.50, at most 19.5 um from the mean place of their neighbours. The
+incremental route drew 983 nets afresh, kept the wires of 53,343 nets and
+ended at 0 router markers, and the sign-off command counts 1,559 nets whose
+wires differ from the released database. The results on the ECO's
+database are given in the following table (run record refused_eco_2 and
+the release 1.1 record).
+
+================================ ====================== ======================
+Figure                           Release 1.0            Release 1.1
+================================ ====================== ======================
+Setup slack, slow corner         +26.3 ps               +26.4 ps
+Hold slack, fast corner          +3.7 ps                +3.9 ps
+Flat timing, setup and hold      +21.3 ps, +3.7 ps      +20.2 ps, +3.9 ps
+Placed cells, cell area          52,414, 7,204.0 um2    52,819, 7,269.8 um2
+Power, workload run              284.5 mW               284.6 mW
+Static IR drop, top              2.42%                  2.42%
+Summed IR drop, VDD and VSS      2.641%, 2.184%         2.641%, 2.184%
+SLVT share, top and slice        8.69%, 7.72%           8.71%, 7.73%
+Top scan chains                  875 to 876 flops       875 to 930 flops
+Scan shift, 40 chains            1,132 cycles           1,186 cycles
+Collar check, MBIST faults       0 misses, 16 of 16     0 misses, 16 of 16
+================================ ====================== ======================
+
+The worst setup path is the same in both releases, from
+``u_reclaim.check_head[10]`` to ``u_reclaim.bad_total[0]``, so the new count
+did not become the worst path. Flat timing lost 1.1 ps on its worst path,
+from ``scan_in[1]`` to the partition's ``wr_data_q[153]``, through the same
+cells. The port's input delay counts from the clock arrival of the
+register nearest the mean arrival, and the new clock sinks moved that
+reference 3.7 ps later; the data path's buffers took 1.0 ps more, on wire
+loads up to 0.6 fF larger; the capture clock came 3.6 ps later.

@@ -175,13 +175,17 @@ to 930 flops.
 
 Flat timing gave setup +20.2 ps and hold +3.9 ps, against +21.3 ps and
 +3.7 ps in release 1.0. The worst setup path is the release's, from
-``scan_in[1]`` to ``u_bank0/wr_data_q[153]``. It lost 1.1 ps because the
-port's input delay counts from the clock arrival of the register nearest
-the mean arrival, and the new sinks moved that mean: the reference
-register changed from ``u_reclaim.u_map.allocated[109]`` (412 ps) to
-``u_bank3/u_hold.g_entry[1].cell_data[115]`` (416 ps), while the load on
-the clock root buffer ``wire12962`` grew from 41.4 to 42.8 fF and delayed
-the capture clock by 3.6 ps. The path itself is unchanged.
+``scan_in[1]`` to ``u_bank0/wr_data_q[153]``, through the same cells
+(build/flat/top/func_SS.rpt against build/refused_checks/flat/top/func_SS.rpt).
+It lost 1.1 ps as follows. The port's input delay counts from the clock
+arrival of the register nearest the mean arrival, and the new sinks moved
+that mean: the reference register changed from
+``u_reclaim.u_map.allocated[109]`` (411.9 ps) to
+``u_bank3/u_hold.g_entry[1].cell_data[115]`` (415.6 ps), 3.7 ps later. The
+data path's buffers took 1.0 ps more, on wire loads up to 0.6 fF larger
+(``wire12956`` 24.4 to 25.0 fF). The load on the clock root buffer
+``wire12962`` grew from 41.4 to 42.8 fF, so the capture clock came 3.6 ps
+later. The arrival thus rose by 4.7 ps and the required time by 3.6 ps.
 
 6 Not checked here
 ------------------
