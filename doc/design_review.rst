@@ -319,5 +319,8 @@ release 1.0, and its findings are listed in the following table.
 The exact bench is ``tb/pbuf_refused_tb.sv`` of release 1.1 (Apricot-PBUF
 Specification, section 17.4). Its six runs pass, and the mutants over the
 patched top give 28 of 30 and 18 of 20 (``signoff/pbuf_top_refused.toml``,
-mutant check alone). The ECO's whole sign-off run, which covers E1, is
+mutant check alone). The ECO's whole sign-off run, which covers E1, passed
+on the ECO of run record refused_eco_2, with ``frozen`` 7 of 7 and
+``goals`` 9 of 9 (137 cells removed, all in the replaced cones of
+``prdata`` and ``pslverr``, none moved or resized), and its release run is
 recorded in the run record of release 1.1.

@@ -402,7 +402,17 @@ changes only the top, as an ECO on the released top database
 (Apricot-PBUF Specification, section 17). The partition views and GDS are
 those of release 1.0. The views of the 1.1 top are written from the
 database of the ECO variant ``refused``, and the ECO's sign-off holds its
-ports, pins and outline to those of release 1.0.
+ports, pins and outline to those of release 1.0. ``make handoff-refused``
+collects the 30 files of release 1.1 in ``build/handoff_1_1``, with the
+same names as those of release 1.0 and a manifest that names the release.
+
+The 1.1 top times as the 1.0 top at its ports. Its worst paths are the
+release's (setup +26.4 ps, hold +3.9 ps), and flat timing across both
+levels gives +20.2 ps and +3.9 ps, against +21.3 ps and +3.7 ps. The 1.1 ps
+of flat setup margin is lost at the port budget of ``scan_in[1]``, whose
+reference clock arrival the new clock sinks moved (Apricot-PBUF
+Specification, section 17.5). The top's scan chains hold 875 to 930 flops,
+so a full scan load takes 1,186 shift cycles, against 1,132.
 
 The new register is given in the following table. Its rules are given in
 the Apricot-PBUF Interface Specification, section 9.
