@@ -33,7 +33,11 @@ help:
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
 	@echo "make top-check    placed pbuf_top held to its floorplan and scan targets"
 	@echo "make pictures     routed layout pictures of both levels"
-	@echo "make signoff      both levels to GDS, signoff on each, flat timing and the slice checks"
+	@echo "make signoff      both releases: both levels to GDS, the 1.1 ECO, signoff on all three, own checks"
+	@echo "make refused-eco  release 1.1's ECO on the released top (flow/refused.mk)"
+	@echo "make refused-checks  the own checks on the ECO's netlists and sign-off folder"
+	@echo "make handoff-refused release 1.1's hand-off in build/handoff_1_1"
+	@echo "make pictures-refused routed layout picture of release 1.1's top"
 	@echo "make chain-report scan chains of the placed partition (tb/tb.mk has the scan and reset checks)"
 
 # ====================================================================
