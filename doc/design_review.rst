@@ -322,5 +322,5 @@ patched top give 28 of 30 and 18 of 20 (``signoff/pbuf_top_refused.toml``,
 mutant check alone). The ECO's whole sign-off run, which covers E1, passed
 on the ECO of run record refused_eco_2, with ``frozen`` 7 of 7 and
 ``goals`` 9 of 9 (137 cells removed, all in the replaced cones of
-``prdata`` and ``pslverr``, none moved or resized), and its release run is
-recorded in the run record of release 1.1.
+``prdata`` and ``pslverr``, none moved or resized), and its release run passed again with the same
+figures (run record release_1_1).

@@ -275,6 +275,14 @@ is after its repair stopped.
      - n/a
      - 0
      - 7,269.8
+   * - `release_1_1`_
+     - clean ``make signoff`` of both releases, three release runs SIGNOFF PASS
+     - +26.4
+     - 0.0
+     - +3.9
+     - n/a
+     - 0
+     - 7,269.8
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -303,3 +311,4 @@ is after its repair stopped.
 .. _rebuild_2: rebuild_2.rst
 .. _refused_eco_1: refused_eco_1.rst
 .. _refused_eco_2: refused_eco_2.rst
+.. _release_1_1: release_1_1.rst
