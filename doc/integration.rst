@@ -245,10 +245,10 @@ any order relative to the other.
 Reset       Hold                              Ports after release
 =========== ================================= ==========================================================
 ``rst_n``   8 ``clk`` cycles or more          ``req_ready`` and ``span_ready`` are 1 from the third
-                                              ``clk`` edge after the release, ``in_ready`` once the
-                                              free-list fill has ended, 138 cycles after the release
-``presetn`` 4 ``pclk`` cycles or more         ``pready`` rises once the first status snapshot has
-                                              arrived, within 7 ``pclk`` cycles
+                                              rising edge of ``clk`` at which ``rst_n`` is 1, and
+                                              ``in_ready`` from the 138th, after the free-list fill
+``presetn`` 4 ``pclk`` cycles or more         ``pready`` is 1 from the ninth rising edge of ``pclk`` at
+                                              which ``presetn`` is 1
 =========== ================================= ==========================================================
 
 At power-up both resets are asserted together and released in either
@@ -318,7 +318,8 @@ Step Access                                             Result
      (0x010)                                            Specification, section 9)
 4    Hold ``rst_n`` low for 8 ``clk`` cycles or more    Done and the fail bits are kept, and the collars
                                                         return to their functional inputs
-5    Wait for ``in_ready``                              Traffic starts again, 138 cycles after the release
+5    Wait for ``in_ready``                              Traffic starts again. ``in_ready`` is 1 from the
+                                                        138th rising edge of ``clk`` at which ``rst_n`` is 1
 ==== ================================================== ====================================================
 
 A run on an idle slice took 2,640 ``clk`` cycles (2.64 us) from the start
@@ -360,6 +361,11 @@ before the first edge that must see it (Apricot-PBUF Interface
 Specification, section 2.4). The shift simulation of the final netlists
 flushed all 40 chains in 1,132 cycles (``release_1_0``).
 Capture is not a signed-off mode, and no test patterns have been generated.
+With both clocks driven from one waveform, the ``pclk`` to ``clk`` paths into
+the synchronizer first stages and ``batch_window`` missed hold by up to
+206 ps on the first routed top (flow run ``pbuf_top_route_1``). The ``shift``
+constraints leave out these hold checks, and chip-level capture constraints
+must allow for them.
 
 8 Known Weaknesses
 ==================

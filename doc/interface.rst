@@ -92,12 +92,14 @@ Port          Direction Width Description
 ``qm_copies`` out       5     Replication count of the packet, 1 to 31
 ============= ========= ===== ========================================
 
-The APB ports are listed in the following table. They are in ``pclk``.
+The APB ports are listed in the following table. They are in ``pclk``, and
+the ``pclk`` cycle figures of sections 3, 7 and 9 hold across the frequency
+range that the table gives for ``pclk``.
 
 =========== ========= ===== =====================
 Port        Direction Width Description
 =========== ========= ===== =====================
-``pclk``    in        1     APB clock, 100 MHz
+``pclk``    in        1     APB clock, 97 to 103 MHz
 ``presetn`` in        1     APB reset, active low
 ``paddr``   in        12    Byte address
 ``psel``    in        1     Slave select
@@ -152,11 +154,10 @@ record or return, and the receiver must take it in that cycle. The queue
 manager accepts one record every cycle.
 
 The APB is APB3. ``pready`` is 0 while ``presetn`` or its synchronized copy
-is low, and after the release until the first status snapshot has arrived,
-which took at most seven ``pclk`` cycles in the MBIST unit bench
-``tb/unit/pbuf_test_mbist.sv``. From then on ``pready`` is 1 in every access
-phase, without wait states. ``prdata`` and ``pslverr`` come from flops and
-are valid in the access phase.
+is low, and after the release until the first status snapshot has arrived.
+``pready`` is 1 from the ninth rising edge of ``pclk`` at which ``presetn``
+is 1, and from then on in every access phase, without wait states.
+``prdata`` and ``pslverr`` come from flops and are valid in the access phase.
 
 4 Cells and Page Records
 ========================
@@ -183,7 +184,9 @@ the previous cell written, and each further page from queue P[1:0] of the
 page before it, when the fourth cell of that page is written. Either way,
 cell 0 of the new page lands in the bank after the previous cell. When that
 queue is empty, the longest queue is used, and the lower queue number on a
-tie. Cells of a packet with ``in_copies`` equal to 0 do not change b.
+tie. The longest queue is chosen from the queue lengths before the previous
+cycle's pops and pushes. Cells of a packet with ``in_copies`` equal to 0 do
+not change b.
 
 After a core reset b is 3, so the first page is page 0, and queue q hands out
 q, q + 4, q + 8 and so on until freed pages join it. Freed pages join the
@@ -242,8 +245,9 @@ its bank, from any group, queued or granted, and no earlier request of its
 own group still waits in another bank's queue. If it is accepted at edge 0,
 ``rd_valid`` is sampled at edge 6. Other requests wait in the bank's queue
 for the group, and their latency is longer, because each bank grants one
-group and each group receives one grant in a cycle. A waiting request at the
-head of its queue is granted within four cycles.
+group and each group receives one grant in a cycle. A waiting request is
+granted in the cycle in which it reaches the head of its queue or in one of
+the next three.
 
 5.3 Order
 ---------
@@ -279,7 +283,9 @@ the head request moves on.
 When a copy of a packet has been read out, its group sends a span record with
 ``span_valid``, ``span_head`` and ``span_pages``. The record's transfer edge
 must come after the edge at which the copy's last ``rd_valid`` was sampled.
-``span_ready[g]`` is 0 while group g's log holds 32 records.
+``span_ready[g]`` is 0 while group g's log holds 32 records. While the batch
+table takes no records, a group can have 34 records accepted: 32 in its log
+and two in the reclaim engine's input slots.
 
 Records are drained from the logs into the batch table, up to two per cycle,
 and records with equal head page and equal page count are merged into one
@@ -294,9 +300,11 @@ Records that cannot be valid are handled as follows.
 * A record whose walk reaches the packet's last page before its page count is
   used up credits the pages up to and including that last page and stops.
 * A record whose walk reaches a page that is free stops there.
-* A walk that ends early in either of these two ways adds one to
-  ``DROPPED`` for each record merged into its span, so ``DROPPED`` counts
-  records.
+* A walk that ends early in either of these two ways adds its span's
+  increment to ``DROPPED``, which is the number of records merged into the
+  span, up to 31.
+* A page count above 64 is handled as any count beyond the packet's last
+  page.
 * A record with too small a page count, or whose head is a middle page of a
   packet, is not detected.
 
@@ -318,24 +326,24 @@ ports.
   edge of ``clk`` at which ``rst_n`` is low, as the four-state reset check
   measured. Transfers accepted at these three edges may be lost with the
   rest of the ``clk`` state.
-* ``qm_valid`` and ``rd_valid`` are 0 during the core reset, and reads
-  outstanding at the reset never return.
+* ``qm_valid`` and ``rd_valid`` are 0 from the third rising edge of ``clk``
+  at which ``rst_n`` is low, and reads outstanding at the reset never
+  return.
 * ``req_ready`` and ``span_ready`` are 1 from the third rising edge of
   ``clk`` at which ``rst_n`` is 1, so the first transfer on these ports can
   take place at the fourth. A transfer in the first cycle in which a ready
   output is 1 is accepted and served normally.
-* ``in_ready`` rises once the free-list fill has ended, 138 cycles after
-  the release in the four-state reset check (Apricot-PBUF Specification,
-  section 16.2).
+* The free-list fill runs after the release. ``in_ready`` is 1 from the
+  138th rising edge of ``clk`` at which ``rst_n`` is 1.
 * A span record of a packet stored before a core reset is dropped and
   counted only if it reaches the slice before the free-list fill ends. A
   record sent later is not detected and can credit a page of a new packet,
   which the egress rule of section 5.4 avoids. The system applies the core
   reset to the egress groups and the slice together.
 * ``pready`` is 0 from the second rising edge of ``pclk`` at which
-  ``presetn`` is low, which the four-state reset check measured. It stays 0
-  while ``presetn`` or its synchronized copy is low, and until the first
-  status snapshot has arrived (section 3).
+  ``presetn`` is low, which the four-state reset check measured.
+  ``pready`` is 1 from the ninth rising edge of ``pclk`` at which
+  ``presetn`` is 1.
 * ``presetn`` does not affect traffic, except that ``BATCH_WINDOW`` returns
   to 64.
 
@@ -343,14 +351,15 @@ ports.
 =============
 
 A run is started by writing 1 to ``MBIST_CTRL.start``. One run is allowed per
-core reset. The start reaches ``clk`` two to four ``clk`` cycles after the
-``pclk`` edge that completes the write, and the ready outputs are 0 from the
-second ``clk`` edge after that. The slice completes the work it has accepted,
-and the march then runs on all 39 macros. When it ends,
-``MBIST_STAT.done`` rises and the fail registers hold one bit per macro. The
-ports stay closed until the next core reset, and the stored packets are lost.
-The run states and the rules for the start command are given in the
-Apricot-PBUF Specification, section 9.2.
+core reset. ``in_ready``, ``req_ready`` and ``span_ready`` are 0 from the
+fifth or the sixth rising edge of ``clk`` after the ``pclk`` edge that
+completes the write, because the synchronizer of the start command can take
+it at the first or the second ``clk`` edge after that ``pclk`` edge. The
+slice completes the work it has accepted, and the march then runs on all 39
+macros. When it ends, ``MBIST_STAT.done`` rises and the fail registers hold
+one bit per macro. The ports stay closed until the next core reset, and the
+stored packets are lost. The run states and the rules for the start command
+are given in the Apricot-PBUF Specification, section 9.2.
 
 During the drain every accepted read returns and every accepted span record
 is processed. Accepted cells are handled as follows.
@@ -362,7 +371,8 @@ is processed. Accepted cells are handled as follows.
 * A page that is incomplete when the writer has emptied its skid buffer sends
   no record.
 
-Packets cut short this way are not counted in ``DISCARDED``.
+Packets cut short this way are not counted in ``DISCARDED``. A packet with
+``in_copies`` 0 is counted in ``DISCARDED`` also during the drain.
 
 9 Registers
 ===========
@@ -494,8 +504,9 @@ table says so.
 | Two groups request the same bank   | At most one is granted in that cycle and the other waits in    |
 | in one cycle                       | its queue. One is granted unless both groups receive a grant   |
 |                                    | of another bank in that cycle. Which goes first is free. A     |
-|                                    | request at the head of its queue is granted within four        |
-|                                    | cycles, and the waiting request's latency exceeds six cycles.  |
+|                                    | request is granted in the cycle in which it reaches the head   |
+|                                    | of its queue or in one of the next three, and the waiting      |
+|                                    | request's latency exceeds six cycles.                          |
 +------------------------------------+----------------------------------------------------------------+
 | Two groups read the same cell      | Both receive the same data. The order of the returns is free.  |
 +------------------------------------+----------------------------------------------------------------+

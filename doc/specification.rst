@@ -109,8 +109,9 @@ bank of the previous cell written.
   before it, from queue P[1:0] of that page, which continues the same
   rotation. The link is then known when the entry of the page before is
   written.
-* When the chosen queue is empty, the longest queue is used. The longest
-  queue is a registered choice, and the lower queue number wins a tie.
+* When the chosen queue is empty, the longest queue is used. It is chosen
+  from the queue lengths before the previous cycle's pops and pushes, and the
+  lower queue number wins a tie.
 * Cells of a packet with replication count 0 do not change b.
 
 This rule rotates writes through the banks at any packet length, so that
@@ -199,8 +200,9 @@ partition queue's occupancy two cycles later.
 
 The scheduler grants at most one group per bank and one bank per group in
 each cycle. It is a wavefront over the 4 x 4 bank-by-group matrix whose
-first diagonal advances every cycle, so a waiting pair is granted within four
-cycles. Returns therefore never collide at a data port, and a request that
+first diagonal advances every cycle, so a waiting request is granted in the
+cycle in which it reaches the head of its queue or in one of the next three.
+Returns therefore never collide at a data port, and a request that
 meets no other request for its bank keeps the latency of section 8. The
 return multiplexers follow each grant to its bank's read data, and the
 east-edge output registers, which are clock gated, drive ``rd_valid``,
@@ -290,9 +292,9 @@ the free list and is cleared by the freeing read. ``OCCUPANCY`` counts the
 set bits, so it includes a page that the writer has taken and not yet
 completed. The map and the last-page flag catch the stale and wrong records
 of the check stage and of the table above. A record with too small a page
-count, or whose head is a middle page of a packet, is not detected.
-``DROPPED`` counts records, because a span that merged n records adds n when
-it ends early, and it saturates at 0xFFFF.
+count, or whose head is a middle page of a packet, is not detected. A span
+that ends early adds its increment to ``DROPPED``, which is the number of
+records merged, up to 31. ``DROPPED`` saturates at 0xFFFF.
 
 Release 1.1 counts the cycles in which the writer refuses a lane request
 in ``REFUSED``, beside ``DROPPED``. The OR of the two lanes' refusals is
@@ -447,10 +449,10 @@ in the following table.
 +===================+==========================================+========================+================================+
 | ``rst_n`` alone   | All ``clk`` state, which is the stored   | ``CONFIG``, MBIST done | ``in_ready``, ``req_ready``,   |
 |                   | packets, free list, queues, holding      | and fail bits          | ``span_ready``, ``qm_valid``   |
-|                   | buffers, outstanding reads, span logs,   |                        | and ``rd_valid`` are 0. APB    |
-|                   | batch table, allocated map,              |                        | keeps working.                 |
-|                   | ``OCCUPANCY``, ``DROPPED``,              |                        |                                |
-|                   | ``DISCARDED``, ``REFUSED`` (release 1.1) |                        |                                |
+|                   | buffers, outstanding reads, span logs,   |                        | and ``rd_valid`` are 0 from    |
+|                   | batch table, allocated map,              |                        | the third rising edge of       |
+|                   | ``OCCUPANCY``, ``DROPPED``,              |                        | ``clk`` at which ``rst_n`` is  |
+|                   | ``DISCARDED``, ``REFUSED`` (release 1.1) |                        | low. APB keeps working.        |
 |                   | and the MBIST run state                  |                        |                                |
 +-------------------+------------------------------------------+------------------------+--------------------------------+
 | ``presetn`` alone | ``CONFIG``, which returns to 64, and the | All ``clk`` state,     | ``pready`` is 0. Traffic ports |
@@ -637,8 +639,8 @@ Spans       32 per half
 Halves      2, one filling while the other is walked
 Window      ``BATCH_WINDOW`` in ``CONFIG``, 1 to 255 ``clk`` cycles, 64 after
             reset. A window of 0 acts as 1.
-Age         Counted from the cycle in which the batch's first record is taken
-            from a log
+Age         Counted from the cycle in which the first record after the batch
+            opened is taken from a log, whether it joins or is dropped
 Closing     When the age reaches the window or the batch holds 32 spans. Records
             in the check and merge stages count as spans, to avoid overflow.
 Restart     A batch whose records were all dropped closes empty and starts again
@@ -649,8 +651,8 @@ Swap        When the filling half is closed and no span of the walked half is
 =========== ====================================================================
 
 If the filling half closes before the walk of the other has ended, it waits,
-and new records stay in the span logs. A full log lowers ``span_ready`` of its
-group.
+and new records stay in the span logs and in the reclaim engine's two input
+slots of each log. A full log lowers ``span_ready`` of its group.
 
 The closing rule bounds the number of batches that one packet's copies touch.
 A packet's first record lands in a batch that opened at some time a and closes
@@ -1420,6 +1422,12 @@ given in the following table with their reasons.
 | ``clk`` to ``pclk`` and from         | ``mbist``          | between them has no meaning.                 |
 | ``pclk`` to ``clk``                  |                    |                                              |
 +--------------------------------------+--------------------+----------------------------------------------+
+| ``set_false_path -hold`` from        | ``shift``          | Every scan flop loads its scan input while   |
+| ``pclk`` to ``clk``                  |                    | ``scan_en`` is 1, so the functional paths    |
+|                                      |                    | from ``pclk`` to ``clk`` capture nothing.    |
+|                                      |                    | No scan path runs from ``pclk`` to ``clk``,  |
+|                                      |                    | because the ``pclk`` flops end their chain.  |
++--------------------------------------+--------------------+----------------------------------------------+
 | ``set_max_delay 1000                 | all                | The resets are asynchronous and enter only   |
 | -ignore_clock_latency`` from         |                    | through their reset synchronizers. Each gets |
 | ``rst_n`` and from ``presetn``       |                    | a zero input delay on its own clock so that  |
@@ -1430,8 +1438,8 @@ given in the following table with their reasons.
 | ``rst_n`` and from ``presetn``       |                    | its reset.                                   |
 +--------------------------------------+--------------------+----------------------------------------------+
 
-In ``shift`` the two clocks have no exception, because the tester drives
-both from one waveform and they are timed together.
+In ``shift`` the tester drives both clocks from one waveform, and they are
+timed together except for hold from ``pclk`` to ``clk``.
 
 Placement and repair read a separate flow-only constraint file at each
 level, which sign-off never reads. The partition's file leaves ``scan_en``
@@ -1448,10 +1456,11 @@ Specification, section 2.4). Timed in one cycle, its tree of about 7,000 pins fa
 the clk to pclk bound of one period takes precedence over a multicycle path,
 so the same file bounds ``scan_en`` to those registers at 10 ns, which is
 the multicycle's ten cycles (flow run ``pbuf_top_cts_1``, where the tree's
-repair stopped at -257 ps on them without it). The sign-off modes fix
-``scan_en`` by case analysis in ``func`` and ``mbist``, and ``shift`` times
-its paths in one 10 ns cycle with no exception, so neither the multicycle
-path nor the bound reaches sign-off.
+repair stopped at -257 ps on them without it). Every sign-off mode holds
+``scan_en`` and ``test_mode`` by case analysis, so neither the multicycle
+path nor the bound reaches sign-off, and a change of ``scan_en`` is timed in
+no sign-off mode. Such a change is covered by the ten-cycle rule of the
+Apricot-PBUF Interface Specification, section 2.4.
 
 13.4 Cells
 ----------
