@@ -31,7 +31,8 @@ set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
 # At the pclk registers the clk to pclk bound of one clk period would
 # take over from the multicycle, so scan_en gets its ten cycles there by
-# a bound of its own. Sign-off's shift mode times it in one 10 ns cycle.
+# a bound of its own. Every sign-off mode holds scan_en by case analysis,
+# so no sign-off mode times a change of it.
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # ---- Mode settings ---------------------------------------------------
