@@ -97,6 +97,9 @@ if {$level eq "top"} {
 # clocks are propagated before the SDC is read.
 set clock_tree_built 1
 set sdc_files [list $root/flow/sdc/${design}_$mode.sdc $root/flow/sdc/${design}_interfaces.sdc]
+if {$level eq "top"} {
+  lappend sdc_files $root/flow/sdc/pbuf_top_flat.sdc
+}
 cd $root
 foreach file $sdc_files {
   puts "flat: sdc $file"
