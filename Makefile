@@ -14,6 +14,7 @@ include flow/flat.mk
 include flow/slice.mk
 include flow/collar.mk
 include flow/refused.mk
+include flow/release12.mk
 include tb/refused.mk
 include tb/tb.mk
 include flow/handoff.mk

@@ -77,6 +77,9 @@ endif
 # ====================================================================
 
 TOP_RUN     ?= pbuf_top
+# A run of other sources gives its own TOP_RUN, TOP_STAMP and TOP_RTL.
+TOP_STAMP   ?= top
+TOP_RTL     ?= $(wildcard $(PBUF_ROOT)/rtl/*.sv)
 TOP_WORK    := $(PBUF_ROOT)/build/flow/$(TOP_RUN)
 TOP_CONFIG  := $(PBUF_FLOW)/pbuf_top/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/base
@@ -105,7 +108,7 @@ top-final:     $(TOP_GDS)
 
 # The settings from the clock tree on are an input of the tree only.
 STAMP_top_sdc       = $(PBUF_FLOW)/sdc/pbuf_top_flow.sdc $(PBUF_FLOW)/sdc/pbuf_top_interfaces.sdc
-STAMP_top_synth     = $(wildcard $(PBUF_ROOT)/rtl/*.sv) $(TOP_CONFIG) $(PBUF_FLOW)/scripts/post_synth.tcl \
+STAMP_top_synth     = $(TOP_RTL) $(TOP_CONFIG) $(PBUF_FLOW)/scripts/post_synth.tcl \
                       $(FLOW_CHECKS)
 STAMP_top_outline   = $(PBUF_FLOW)/scripts/top_outline.py $(PBUF_FLOW)/scripts/outline.py
 STAMP_top_floorplan = $(wildcard $(PBUF_FLOW)/pbuf_top/*.tcl) $(PBUF_FLOW)/scripts/scan_swap.tcl
@@ -113,25 +116,25 @@ STAMP_top_gp        = $(PBUF_FLOW)/scripts/top_post_global_place.tcl $(PBUF_FLOW
 STAMP_top_cts       = $(PBUF_FLOW)/pbuf_top/finish.mk $(PBUF_FLOW)/scripts/top_pre_cts.tcl \
                       $(PBUF_FLOW)/scripts/top_post_cts.tcl $(PBUF_FLOW)/scripts/top_margins.tcl
 
-$(TOP_WORK)/pbuf_top_flow.sdc: $(call stamp,top_sdc)
+$(TOP_WORK)/pbuf_top_flow.sdc: $(call stamp,$(TOP_STAMP)_sdc)
 	mkdir -p $(TOP_WORK)
 	cat $(STAMP_top_sdc) > $@
 
-$(TOP_SYNTH): $(TOP_WORK)/pbuf_top_flow.sdc $(TOP_VIEW_FILES) $(call stamp,top_synth)
+$(TOP_SYNTH): $(TOP_WORK)/pbuf_top_flow.sdc $(TOP_VIEW_FILES) $(call stamp,$(TOP_STAMP)_synth)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # The die follows from the partition outline that the views were
 # written from.
-$(TOP_WORK)/outline.mk: $(TOP_VIEW_FILES) $(call stamp,top_outline)
+$(TOP_WORK)/outline.mk: $(TOP_VIEW_FILES) $(call stamp,$(TOP_STAMP)_outline)
 	$(PYTHON_EXE) $(PBUF_FLOW)/scripts/top_outline.py --bank $(BANK_WORK)/outline.json \
 	  --lef $(TOP_VIEW_DIR)/pbuf_bank.lef --out $(TOP_WORK)
 
-$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_WORK)/outline.mk $(call stamp,top_floorplan)
+$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_WORK)/outline.mk $(call stamp,$(TOP_STAMP)_floorplan)
 	$(TOP_ORFS) do-floorplan
 
 # Ports are fixed in the floorplan, so the two steps that would place
 # them are copies.
-$(TOP_GP): $(TOP_FLOORPLAN) $(call stamp,top_gp)
+$(TOP_GP): $(TOP_FLOORPLAN) $(call stamp,$(TOP_STAMP)_gp)
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/3_2_place_iop.odb
 	$(TOP_ORFS) do-3_3_place_gp
@@ -139,7 +142,7 @@ $(TOP_GP): $(TOP_FLOORPLAN) $(call stamp,top_gp)
 $(TOP_PLACED): $(TOP_GP)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_CTS): $(TOP_PLACED) $(BANK_CLOCK_FINAL) $(call stamp,top_cts)
+$(TOP_CTS): $(TOP_PLACED) $(BANK_CLOCK_FINAL) $(call stamp,$(TOP_STAMP)_cts)
 	$(TOP_ORFS) do-cts
 
 $(TOP_ROUTED): $(TOP_CTS)
@@ -147,7 +150,7 @@ $(TOP_ROUTED): $(TOP_CTS)
 
 # The GDS takes in the partition's own GDS.
 STAMP_top_final = $(PBUF_FLOW)/pbuf_top/final.mk
-$(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,top_final)
+$(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,$(TOP_STAMP)_final)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
 	$(TOP_ORFS) do-gds
 
@@ -167,7 +170,7 @@ TOP_ECO_ATTEMPTS ?= 4
 
 top-eco: $(TOP_ECO_GDS)
 
-$(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,top_eco)
+$(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,$(TOP_STAMP)_eco)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  PBUF_ECO_SOURCE=$(TOP_RESULTS)
@@ -175,6 +178,11 @@ $(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,top_eco)
 	  $(TOP_ECO_ATTEMPTS) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) do-gds
+
+ifneq ($(TOP_STAMP),top)
+$(foreach stage,sdc synth outline floorplan gp cts final eco, \
+  $(eval STAMP_$(TOP_STAMP)_$(stage) = $$(STAMP_top_$(stage))))
+endif
 
 # Clock insertion and skew by branch, the partitions' registers counted
 # from the partition's own report on its final database.

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# release12.mk
+# Release 1.2 sources, top flow and checks
+# ----------------------------------------------------------------------
+
+# Included after flow/refused.mk. The patches in eco/release_1_2/ apply to
+# release 1.1's patched copy, so rtl/ and tb/ keep release 1.0.
+
+.PHONY: release12-src
+
+# ====================================================================
+# Patched sources
+# ====================================================================
+
+RELEASE12_SRC := $(PBUF_ROOT)/build/eco/release_1_2/src
+RELEASE12_RTL := $(RELEASE12_SRC)/rtl/files.txt
+RELEASE12_TB  := $(RELEASE12_SRC)/tb/files.txt
+
+STAMP_release12_rtl = $(STAMP_refused_rtl) $(PBUF_ROOT)/eco/release_1_2/rtl.patch
+STAMP_release12_tb  = $(STAMP_refused_tb) $(PBUF_ROOT)/eco/release_1_2/tb.patch
+
+release12-src: $(RELEASE12_RTL) $(RELEASE12_TB)
+
+.SECONDARY: $(call stamp,release12_rtl) $(call stamp,release12_tb)
+
+$(RELEASE12_SRC)/%/files.txt: $(REFUSED_SRC)/%/files.txt $(call stamp,release12_%)
+	rm -rf $(RELEASE12_SRC)/$*
+	mkdir -p $(RELEASE12_SRC)
+	cp -r $(REFUSED_SRC)/$* $(RELEASE12_SRC)/$*
+	rm $(RELEASE12_SRC)/$*/files.txt
+	patch -d $(RELEASE12_SRC) -p1 -F0 -N -s --no-backup-if-mismatch < $(PBUF_ROOT)/eco/release_1_2/$*.patch
+	cd $(RELEASE12_SRC)/$* && find . -type f | sort > files.txt
+
+# The patch changes files of rtl/ and adds none, so the list is rtl/'s.
+RELEASE12_RTL_FILES = $(patsubst $(REFUSED_SRC)/%,$(RELEASE12_SRC)/%,$(REFUSED_RTL_FILES))
+
+# ====================================================================
+# Top flow of the patched sources
+# ====================================================================
+
+# The release 1.0 top flow, settings and views, run in a work folder and
+# with stamps of its own on the patched RTL, to the ECO's final database.
+RELEASE12_TOP_RUN     := pbuf_top_release12
+RELEASE12_TOP_WORK    := $(PBUF_ROOT)/build/flow/$(RELEASE12_TOP_RUN)
+RELEASE12_TOP_RESULTS := $(RELEASE12_TOP_WORK)/results/asap7/pbuf_top
+RELEASE12_TOP_MAKE     = $(MAKE) TOP_RUN=$(RELEASE12_TOP_RUN) TOP_STAMP=release12_top \
+                         TOP_RTL='$(RELEASE12_RTL_FILES)' TOP_ARGS="VERILOG_FILES='$(RELEASE12_RTL_FILES)'"
+
+.PHONY: release12-top-place release12-top release12-top-check
+
+release12-top-place: $(RELEASE12_RTL)
+	$(RELEASE12_TOP_MAKE) top-place
+
+release12-top: $(RELEASE12_RTL)
+	$(RELEASE12_TOP_MAKE) top-eco
+
+release12-top-check: $(RELEASE12_RTL)
+	$(RELEASE12_TOP_MAKE) top-check
