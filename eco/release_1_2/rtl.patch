@@ -283,7 +283,7 @@ index 21bc3cb..c6b7005 100644
    logic [2*PAGE_W-1:0]     push_page;
    logic                    free_list_idle;
 diff --git a/rtl/pbuf_writer.sv b/rtl/pbuf_writer.sv
-index 259fa41..adc4133 100644
+index 259fa41..a49d199 100644
 --- a/rtl/pbuf_writer.sv
 +++ b/rtl/pbuf_writer.sv
 @@ -20,11 +20,11 @@ module pbuf_writer
@@ -302,19 +302,21 @@ index 259fa41..adc4133 100644
  
    // ---- Page table and allocated map ----------------------------------
    output logic                        ptw_valid,
-@@ -85,8 +85,9 @@ module pbuf_writer
+@@ -85,8 +85,11 @@ module pbuf_writer
    logic                cut;
    logic                want_link;
    logic                want_page;
 -  logic [1:0]          preferred;
 -  logic [1:0]          chosen;
 +  logic                last_row;
++  logic [1:0]          rotation;
 +  logic [2:0]          preferred;
++  logic [2:0]          same_row;
 +  logic [2:0]          chosen;
    logic                page_ready;
    logic [PAGE_W-1:0]   new_page;
    logic [PAGE_W-1:0]   cell_page;
-@@ -166,7 +167,9 @@ module pbuf_writer
+@@ -166,7 +169,10 @@ module pbuf_writer
    // ---- Cell placement ------------------------------------------------
    // A packet takes its first page at the SOP cell and every further page at
    // the fourth cell of the page before, which writes that page's link. Both
@@ -322,16 +324,21 @@ index 259fa41..adc4133 100644
 +  // come from the queue whose cell 0 lands in the bank after the last cell,
 +  // on the row that the page taken before does not use. Reads of a page then
 +  // leave the banks' other row free for the writes of the page after it.
++  // With that queue empty the other row keeps the bank rotation.
    assign copies    = head_sop ? head_copies : packet_copies;
    assign drop      = head_sop ? (head_copies == '0 || mbist_close) : discard;
    assign index     = head_sop ? 2'd0 : cell_index;
-@@ -175,13 +178,13 @@ module pbuf_writer
+@@ -175,13 +181,16 @@ module pbuf_writer
    assign want_link = !drop && !head_eop && (index == 2'd3) && !mbist_close;
    assign want_page = want_link || (head_sop && !drop);
  
 -  assign preferred  = head_sop ? next_bank : page[1:0];
-+  assign preferred  = {!last_row, head_sop ? next_bank : page[1:0]};
-   assign chosen     = fl_valid[preferred] ? preferred : fl_longest;
+-  assign chosen     = fl_valid[preferred] ? preferred : fl_longest;
++  assign rotation   = head_sop ? next_bank : page[1:0];
++  assign preferred  = {!last_row, rotation};
++  assign same_row   = {last_row, rotation};
++  assign chosen     = fl_valid[preferred] ? preferred :
++                      fl_valid[same_row]  ? same_row  : fl_longest;
    assign page_ready = fl_valid[chosen];
    assign new_page   = fl_page[chosen*PAGE_W +: PAGE_W];
  
@@ -341,7 +348,7 @@ index 259fa41..adc4133 100644
  
    assign go    = head_valid && (drop || (credit_ok[bank] && (!want_page || page_ready)));
    assign write = go && !drop;
-@@ -199,6 +202,7 @@ module pbuf_writer
+@@ -199,6 +208,7 @@ module pbuf_writer
        cell_index <= '0;
        next_bank  <= '0;
        first_page <= 1'b0;
@@ -349,7 +356,7 @@ index 259fa41..adc4133 100644
      end else if (go) begin
        if (drop) begin
          discard <= !head_eop;
-@@ -207,6 +211,7 @@ module pbuf_writer
+@@ -207,6 +217,7 @@ module pbuf_writer
          cell_index <= last_cell ? 2'd0 : index + 2'd1;
          next_bank  <= bank + 2'd1;
          first_page <= !last_cell && (head_sop || first_page);
@@ -357,7 +364,7 @@ index 259fa41..adc4133 100644
        end
      end
    end
-@@ -219,7 +224,7 @@ module pbuf_writer
+@@ -219,7 +230,7 @@ module pbuf_writer
        page <= new_page;
      end
      if (write) begin
