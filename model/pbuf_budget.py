@@ -13,7 +13,7 @@ from multiprocessing import Pool
 PAGES = 512
 CELLS_PER_PAGE = 4
 BANKS = 4
-QUEUES = 4
+QUEUES = 8
 GROUPS = 4
 MACROS = 2
 SPAN_LOG_DEPTH = 32
@@ -54,6 +54,7 @@ class Budget:
         self.table = {}
         self.reads = {}
         self.previous_bank = BANKS - 1
+        self.previous_row = 1
         self.page = None
         self.page_cells = 0
         self.packet_cells = 0
@@ -90,11 +91,18 @@ class Budget:
         return sum(len(queue) for queue in self.queues)
 
     def pop(self):
-        preferred = (self.previous_bank + 1) % BANKS
+        bank = (self.previous_bank + 1) % BANKS
+        preferred = ((1 - self.previous_row) << 2) | bank
+        same_row = (self.previous_row << 2) | bank
         if self.queues[preferred]:
-            return self.queues[preferred].popleft()
-        lengths = [len(queue) for queue in self.queues]
-        return self.queues[lengths.index(max(lengths))].popleft()
+            page = self.queues[preferred].popleft()
+        elif self.queues[same_row]:
+            page = self.queues[same_row].popleft()
+        else:
+            lengths = [len(queue) for queue in self.queues]
+            page = self.queues[lengths.index(max(lengths))].popleft()
+        self.previous_row = (page >> 2) & 1
+        return page
 
     # ---- Writer ------------------------------------------------------
 

@@ -12,10 +12,10 @@ from typing import Optional
 PAGES = 512
 CELLS_PER_PAGE = 4
 BANKS = 4
-QUEUES = 4
+QUEUES = 8
 GROUPS = 4
 IDS_PER_WORD = 4
-QUEUE_WORDS = 32
+QUEUE_WORDS = 16
 SPAN_LOG_DEPTH = 32
 BATCH_SPANS = 32
 COUNTER_MAX = 0xFFFF
@@ -29,6 +29,10 @@ def bank_of(page, cell):
 
 def queue_of(page):
     return page % QUEUES
+
+
+def row_of(page):
+    return (page >> 2) & 1
 
 
 def macro_of(page):
@@ -89,10 +93,14 @@ class FreeList:
     def region(self, q):
         return len(self.queues[q]) - self.combining[q]
 
-    def choose(self, previous_bank):
-        preferred = (previous_bank + 1) % BANKS
+    def choose(self, previous_bank, previous_row):
+        bank = (previous_bank + 1) % BANKS
+        preferred = ((1 - previous_row) << 2) | bank
+        same_row = (previous_row << 2) | bank
         if self.queues[preferred]:
             return preferred
+        if self.queues[same_row]:
+            return same_row
         lengths = [len(queue) for queue in self.queues]
         if max(lengths) == 0:
             return None
@@ -132,6 +140,7 @@ class Slice:
         self.allocated = set()
         self.held = set()
         self.previous_bank = BANKS - 1
+        self.previous_row = 1
         self.packet_copies = 0
         self.discarding = False
         self.in_packet = False
@@ -175,10 +184,11 @@ class Slice:
     # ---- Ingress -----------------------------------------------------
 
     def _allocate(self):
-        q = self.free_list.choose(self.previous_bank)
+        q = self.free_list.choose(self.previous_bank, self.previous_row)
         if q is None:
             return None
         page = self.free_list.pop(q)
+        self.previous_row = row_of(page)
         self.held.add(page)
         return page
 

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import pbuf_budget  # noqa: E402
-from pbuf_model import COUNTER_MAX, FreeList, Slice, bank_of  # noqa: E402
+from pbuf_model import COUNTER_MAX, FreeList, Slice, bank_of, queue_of, row_of  # noqa: E402
 
 
 PAGES_TOTAL = 512
@@ -32,7 +32,8 @@ def check_pages(model):
 def test_fill_order():
     model = Slice()
     assert [list(queue)[:3] for queue in model.free_list.queues] == [
-        [0, 4, 8], [1, 5, 9], [2, 6, 10], [3, 7, 11]]
+        [q, q + 8, q + 16] for q in range(8)]
+    assert all(len(queue) == 64 for queue in model.free_list.queues)
     assert len(model.free_list) == PAGES_TOTAL
     assert model.occupancy == 0
 
@@ -62,11 +63,9 @@ def test_six_cell_packet_with_two_copies():
 
 def test_rotation_through_banks():
     model = Slice()
-    banks = []
-    for tag in range(8):
-        record = model.send_packet(cells_of(tag, 1), 1)[0]
-        banks.append(bank_of(record.page, 0))
-    assert banks == [0, 1, 2, 3, 0, 1, 2, 3]
+    pages = [model.send_packet(cells_of(tag, 1), 1)[0].page for tag in range(8)]
+    assert pages == [0, 5, 2, 7, 8, 13, 10, 15]
+    assert [bank_of(page, 0) for page in pages] == [0, 1, 2, 3, 0, 1, 2, 3]
 
     model = Slice()
     banks = []
@@ -76,14 +75,43 @@ def test_rotation_through_banks():
     assert banks == [0, 1, 2, 3, 0, 1, 2, 3]
 
 
-def test_rotation_falls_back_to_longest_queue():
+def test_consecutive_pages_alternate_rows():
+    model = Slice()
+    records = []
+    previous_bank = 3
+    for tag, length in enumerate(list(range(1, 10)) * 3):
+        packet = model.send_packet(cells_of(tag, length), 1)
+        assert bank_of(packet[0].page, 0) == (previous_bank + 1) % 4
+        assert len({record.page % 4 for record in packet}) == 1
+        previous_bank = bank_of(packet[-1].page, packet[-1].cells)
+        records += packet
+    rows = [row_of(record.page) for record in records]
+    assert rows == [index % 2 for index in range(len(rows))]
+    check_pages(model)
+
+
+def test_rotation_falls_back_to_other_row_then_longest_queue():
     free_list = FreeList()
     free_list.fill()
+    assert free_list.choose(3, 1) == 0
+    assert free_list.choose(0, 0) == 5
+    assert free_list.choose(2, 1) == 3
+    free_list.queues[5].clear()
+    assert free_list.choose(0, 0) == 1
     free_list.queues[1].clear()
-    free_list.queues[2].pop()
-    assert free_list.choose(0) == 0
+    assert free_list.choose(0, 0) == 0
     free_list.queues[0].pop()
-    assert free_list.choose(0) == 3
+    assert free_list.choose(0, 0) == 2
+    for queue in free_list.queues:
+        queue.clear()
+    assert free_list.choose(0, 0) is None
+
+
+def test_row_follows_the_page_taken_after_fallback():
+    model = Slice()
+    model.free_list.queues[5].clear()
+    pages = [model.send_packet(cells_of(tag, 1), 1)[0].page for tag in range(3)]
+    assert pages == [0, 1, 6]
 
 
 def test_full_slice_closes_ingress():
@@ -198,7 +226,7 @@ def test_r13_queue_served_from_combining_register():
     assert not model.in_ready(sop=True, copies=1)
 
     for count in (1, 2, 3):
-        chosen = [page for page in pages if page % 4 == 0][:count]
+        chosen = [page for page in pages if queue_of(page) == 0][:count]
         for page in chosen:
             model.span_record(0, page, 1)
         model.reclaim()
@@ -210,6 +238,36 @@ def test_r13_queue_served_from_combining_register():
         assert not model.in_ready(sop=True, copies=1)
         pages = [page for page in pages if page not in chosen] + chosen
         check_pages(model)
+
+
+def test_queue_hands_out_pages_in_freeing_order():
+    model = Slice()
+    for tag in range(PAGES_TOTAL):
+        model.send_packet(cells_of(tag, 1), 1)
+
+    def free(pages):
+        for page in pages:
+            model.span_record(0, page, 1)
+            model.reclaim()
+
+    def take(count):
+        return [model.send_packet(cells_of(tag, 1), 1)[0].page for tag in range(count)]
+
+    # combining register alone
+    free([24, 8, 16])
+    assert model.free_list.region(0) == 0
+    assert model.free_list.combining[0] == 3
+    assert take(1) == [24]
+    free([40])
+    assert take(3) == [8, 16, 40]
+
+    # full word in the region, then the combining register
+    free([56, 0, 48, 32, 504, 16])
+    assert model.free_list.region(0) == 4
+    assert model.free_list.combining[0] == 2
+    assert take(6) == [56, 0, 48, 32, 504, 16]
+    assert not model.in_ready(sop=True, copies=1)
+    check_pages(model)
 
 
 def test_entry_written_with_the_last_cell():
