@@ -183,7 +183,7 @@ The findings of the second review are listed in the following table.
 |     |          | Five-cell packets at one cell per cycle, | cycles after its first record (64 by | packets at a group skew equal  |
 |     |          | with three copies whose records fall in  | default) or at 32 spans, and records | to the window). The budget     |
 |     |          | three batches, cost 6 accesses per page, | merge on equal head and page count.  | model gives 1.00 cells per     |
-|     |          | and 0.4 pages per cycle then need 2.4    | Copies within the window fall in at  | cycle at that skew and 0.84 at |
+|     |          | and 0.4 pages per cycle then need 2.4    | Copies within the window fall in at  | cycle at that skew and 0.91 at |
 |     |          | accesses per cycle against 2.            | most two batches, which needs 1.6    | twice it.                      |
 |     |          |                                          | accesses per cycle at five cells.    |                                |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+

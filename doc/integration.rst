@@ -246,7 +246,7 @@ Reset       Hold                              Ports after release
 =========== ================================= ==========================================================
 ``rst_n``   8 ``clk`` cycles or more          ``req_ready`` and ``span_ready`` are 1 from the third
                                               rising edge of ``clk`` at which ``rst_n`` is 1, and
-                                              ``in_ready`` from the 138th, after the free-list fill
+                                              ``in_ready`` from the 142nd, after the free-list fill
 ``presetn`` 4 ``pclk`` cycles or more         ``pready`` is 1 from the ninth rising edge of ``pclk`` at
                                               which ``presetn`` is 1
 =========== ================================= ==========================================================
@@ -319,7 +319,7 @@ Step Access                                             Result
 4    Hold ``rst_n`` low for 8 ``clk`` cycles or more    Done and the fail bits are kept, and the collars
                                                         return to their functional inputs
 5    Wait for ``in_ready``                              Traffic starts again. ``in_ready`` is 1 from the
-                                                        138th rising edge of ``clk`` at which ``rst_n`` is 1
+                                                        142nd rising edge of ``clk`` at which ``rst_n`` is 1
 ==== ================================================== ====================================================
 
 A run on an idle slice took 2,640 ``clk`` cycles (2.64 us) from the start

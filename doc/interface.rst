@@ -178,19 +178,22 @@ once.
 4.2 Page choice
 ---------------
 
-Cell k of page P is stored in bank (k + P[1:0]) mod 4. The page of a
-packet's SOP cell is taken from queue (b + 1) mod 4, where b is the bank of
-the previous cell written, and each further page from queue P[1:0] of the
-page before it, when the fourth cell of that page is written. Either way,
-cell 0 of the new page lands in the bank after the previous cell. When that
-queue is empty, the longest queue is used, and the lower queue number on a
-tie. The longest queue is chosen from the queue lengths before the previous
-cycle's pops and pushes. Cells of a packet with ``in_copies`` equal to 0 do
-not change b.
+Cell k of page P is stored in bank (k + P[1:0]) mod 4, in row P[2] of the
+bank. The free list keeps one queue for each value of P[2:0]. The page of a
+packet's SOP cell has P[1:0] equal to (b + 1) mod 4, where b is the bank of
+the previous cell written, and each further page has P[1:0] of the page
+before it and is taken when the fourth cell of that page is written. Either
+way, cell 0 of the new page lands in the bank after the previous cell. Each
+page takes the row that the page taken before it does not use. When the
+queue so chosen is empty, the longest queue is used, and the lower queue
+number on a tie. The longest queue is chosen from the queue lengths before
+the previous cycle's pops and pushes. Cells of a packet with ``in_copies``
+equal to 0 do not change b.
 
-After a core reset b is 3, so the first page is page 0, and queue q hands out
-q, q + 4, q + 8 and so on until freed pages join it. Freed pages join the
-tail of the queue given by their P[1:0].
+After a core reset b is 3 and the row of the page before counts as 1, so the
+first page is page 0, and queue q hands out q, q + 8, q + 16 and so on until
+freed pages join it. Freed pages join the tail of the queue given by their
+P[2:0] and are handed out in the order in which they were freed.
 
 4.3 Page records
 ----------------
@@ -334,7 +337,7 @@ ports.
   take place at the fourth. A transfer in the first cycle in which a ready
   output is 1 is accepted and served normally.
 * The free-list fill runs after the release. ``in_ready`` is 1 from the
-  138th rising edge of ``clk`` at which ``rst_n`` is 1.
+  142nd rising edge of ``clk`` at which ``rst_n`` is 1.
 * A span record of a packet stored before a core reset is dropped and
   counted only if it reaches the slice before the free-list fill ends. A
   record sent later is not detected and can credit a page of a new packet,

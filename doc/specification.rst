@@ -63,7 +63,7 @@ Span logs      top           One log of span records per egress group
 Reclaim engine top           Batch table, page-table lanes, allocated map and free-list push
 Page table     top           Link, replication count, drained sum and last-page flag of each
                              page
-Free list      top           Four queues of page IDs in one macro
+Free list      top           Eight queues of page IDs in one macro
 APB block      top           Configuration, occupancy, error counts, MBIST control and status
 MBIST          both          A collar on each macro, one controller per partition and one at
                              the top
@@ -100,22 +100,28 @@ page register feed all four banks, and each bank takes the write with its own
 valid. The bank write leaves the writer one cycle after the cell is handled.
 
 Pages are taken from the free list by the following rules, where b is the
-bank of the previous cell written.
+bank of the previous cell written and r is row P[2] of the page taken before.
+Queue q of the free list holds the pages whose P[2:0] is q.
 
-* The SOP cell takes the packet's first page from queue (b + 1) mod 4, so
-  that cell 0 of the page lands in the bank after b. After a core reset b is
-  3, and the first page is page 0.
+* The SOP cell takes the packet's first page from the queue whose P[1:0] is
+  (b + 1) mod 4, so that cell 0 of the page lands in the bank after b.
 * Each further page is taken together with the fourth cell of the page
-  before it, from queue P[1:0] of that page, which continues the same
-  rotation. The link is then known when the entry of the page before is
-  written.
-* When the chosen queue is empty, the longest queue is used. It is chosen
+  before it, with P[1:0] of that page, which continues the same rotation.
+  The link is then known when the entry of the page before is written.
+* Either way the page is taken from row 1 - r, so that consecutive pages
+  lie on opposite rows. After a core reset b is 3 and r is 1, so the first
+  page is page 0.
+* When that queue is empty, the page is taken from row r with the same
+  P[1:0], which keeps the rotation. When both are empty, the longest queue
+  is used. It is chosen
   from the queue lengths before the previous cycle's pops and pushes, and the
   lower queue number wins a tie.
 * Cells of a packet with replication count 0 do not change b.
 
 This rule rotates writes through the banks at any packet length, so that
-short packets do not pile their cells and their reads into one bank.
+short packets do not pile their cells and their reads into one bank. The
+alternate rows keep the reads of a page, which follow its writes, off the row
+that the writes of the next page use (section 2.2).
 
 The page-table entry of a page is written when the page's last cell is
 handled, which is its fourth cell or the cell with EOP. The entry holds the
@@ -151,7 +157,9 @@ not use, the oldest such entry first, or the oldest entry when there is no
 read. Each drained entry sends one ``wr_credit`` pulse, at the edge at which
 the macro takes the write. Reads never wait for writes, so a held write can
 wait as long as every read of its bank goes to its row, and the writer then
-stalls when that bank's credits run out. A read of a page whose cell is
+stalls when that bank's credits run out. Consecutive pages lie on opposite
+rows (section 2.1), so at the rates of section 6.2 the reads of one page leave
+the other row free for the writes of the next. A read of a page whose cell is
 still held returns the newest held copy, including a write that is still in
 the partition input register.
 
@@ -324,19 +332,20 @@ Bits  Field     Content
 2.7 Free list
 -------------
 
-The free list keeps four queues of page IDs, one for each value of P[1:0], in
-one ``fakeregfile_128x64`` macro. Each queue owns a region of 32 words that
+The free list keeps eight queues of page IDs, one for each value of P[2:0], in
+one ``fakeregfile_128x64`` macro. Each queue owns a region of 16 words that
 hold four IDs each in 16-bit slots, with a prefetch register at its head and
-a combining register at its tail. A queue whose region is empty is served from
-its combining register, so that a freed page can be taken one cycle after it
-is pushed. The free list accepts two freed pages in one cycle, one from each
-page-table macro, also when both go to the same queue.
+a combining register at its tail. Every queue is first in, first out. A queue
+whose region is empty is served from its combining register, oldest page
+first, so that a freed page can be taken one cycle after it is pushed when no
+older page waits. Words leave the combining register as its four oldest IDs.
+The free list accepts two freed pages in one cycle, one from each page-table
+macro.
 
 After a core reset the queues are filled with IDs 0 to 511, so that queue q
-first hands out q, q + 4, q + 8 and so on. The fill writes the 128 words at
-one word per cycle and ends about 135 cycles after its reset is released
-(free-list unit bench ``tb/unit/pbuf_page_free_list_tb.sv``). ``in_ready``
-stays 0 until it ends.
+first hands out q, q + 8, q + 16 and so on. The fill writes the 128 words at
+one word per cycle, and ``in_ready`` stays 0 until every queue has a page
+ready, from the 142nd rising edge of ``clk`` at which ``rst_n`` is 1.
 
 2.8 APB block
 -------------
@@ -500,15 +509,15 @@ Bank macro address {P[8:3], P[1:0]}
 Slice in the row   Cell bits [64s+63:64s] in macro s of the row
 Page-table macro   P[2]
 Page-table address {P[8:3], P[1:0]}
-Free-list queue    P[1:0]
+Free-list queue    P[2:0]
 ================== ============================================
 
 The page-table macro is selected by P[2] and not by P[0]. The writer steers
-P[1:0] to rotate cells through the banks. With four-cell packets all pages
-then come from one free-list queue and share P[1:0]. Bit 2 is not steered,
-and the pages of any packet length spread over both page-table macros. The
-same choice lets both macros free a page of one queue in the same cycle,
-which is why the free list accepts two pushes into one queue.
+P[1:0] to rotate cells through the banks, and it alternates P[2] from page to
+page. With four-cell packets all pages then share P[1:0]. Consecutive pages
+lie on opposite bank rows and in opposite page-table macros whenever the
+preferred queue holds a page. In the budget model of section 6.2 it always
+does for packets of four cells or more up to the largest specified skew.
 
 6 Page-Table Budget
 ===================
@@ -520,8 +529,8 @@ The two single-port page-table macros together give two accesses per cycle.
 A page costs one access from the writer and two for each read-modify-write
 that reclaim makes on it, one per batch in which copies of its packet drain.
 The read that brings the sum to the count is a read alone, because it writes
-nothing. The load is shared evenly between the macros on average, because
-the writer does not steer P[2].
+nothing. The load is shared evenly between the macros, because the writer
+alternates P[2] from page to page.
 
 When the span records of a packet's three copies reach the batch table within
 the batch window of each other, the copies fall in at most two consecutive
@@ -558,18 +567,18 @@ times the number of copies.
 ==== ====== ==== ==== ==== ==== ==== ==========
 Skew Copies 1    2    3    4    5    6 to 16
 ==== ====== ==== ==== ==== ==== ==== ==========
-0    1      0.98 1.00 1.00 1.00 1.00 1.00
+0    1      0.99 1.00 1.00 1.00 1.00 1.00
 0    2      0.50 1.00 1.00 1.00 1.00 1.00
 0    3      0.34 0.67 1.00 1.00 1.00 1.00
 32   1      0.88 1.00 1.00 1.00 1.00 1.00
 32   2      0.50 1.00 1.00 1.00 1.00 1.00
 32   3      0.33 0.67 1.00 1.00 1.00 1.00
-64   1      0.85 1.00 1.00 1.00 1.00 1.00
+64   1      0.83 1.00 1.00 1.00 1.00 1.00
 64   2      0.45 1.00 1.00 1.00 1.00 1.00
 64   3      0.31 0.66 1.00 1.00 1.00 1.00
-128  1      0.86 1.00 1.00 1.00 1.00 1.00
-128  2      0.47 0.86 1.00 1.00 1.00 1.00
-128  3      0.32 0.60 0.93 1.00 0.84 1.00
+128  1      0.83 1.00 1.00 1.00 1.00 1.00
+128  2      0.48 0.88 1.00 1.00 1.00 1.00
+128  3      0.33 0.60 0.91 1.00 0.91 1.00
 ==== ====== ==== ==== ==== ==== ==== ==========
 
 A skew of 128 cycles is twice the default window and outside the specified
@@ -579,12 +588,12 @@ model gives the rates of the cases in the following table, with three copies.
 ========================================================== ===== ==== ===============
 Case                                                       Write Read Reads per page
 ========================================================== ===== ==== ===============
-Two cells, 16-span batches closed only when full, skew 80  0.58  1.75 3
-Two cells, 32-span batches with the window, skew 80        0.60  1.81 3
+Two cells, 16-span batches closed only when full, skew 80  0.56  1.69 3
+Two cells, 32-span batches with the window, skew 80        0.61  1.83 3
 Four cells, macro select P[0], skew 128                    0.79  2.36 3
 Four cells, macro select P[2], skew 128                    1.00  3.00 3
 Five cells, skew equal to the window                       1.00  3.00 2
-Five cells, skew twice the window                          0.84  2.51 3
+Five cells, skew twice the window                          0.91  2.74 3
 ========================================================== ===== ==== ===============
 
 The rates stated for the slice, with three copies to three of the four groups
