@@ -16,6 +16,7 @@ include flow/collar.mk
 include flow/refused.mk
 include flow/release12.mk
 include tb/refused.mk
+include tb/release12.mk
 include tb/tb.mk
 include flow/handoff.mk
 
@@ -28,6 +29,10 @@ help:
 	@echo "make bench        signoff lock, design and bench at both levels"
 	@echo "make refused-bench the same on release 1.1's patched top"
 	@echo "make refused-extra-bench  release 1.1's exact REFUSED bench on the patched RTL"
+	@echo "make release12-bench   signoff lock, design and bench on release 1.2's patched top"
+	@echo "make release12-bench-tests  release 1.2's runs seen to fail on release 1.1's RTL"
+	@echo "make release12-top     release 1.2's top, a new run of the top flow (flow/release12.mk)"
+	@echo "make release12-signoff sign-off of release 1.2's top; release12-checks the own checks on it"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
@@ -229,5 +234,5 @@ eco-attempts-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench refused-bench refused-extra-bench refused-extra-bench-tests coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
+ci: model-test bench refused-bench refused-extra-bench refused-extra-bench-tests release12-bench release12-bench-tests coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests

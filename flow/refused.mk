@@ -78,18 +78,23 @@ REFUSED_CHECKS  := $(PBUF_ROOT)/build/refused_checks
 
 .PHONY: refused-checks
 
+# Checks on top results $(1), with scan chains in $(2), sign-off folder $(3),
+# work folder $(4) and design file $(5).
+define release_checks
+	test -s $(3)/report.json
+	rm -rf $(4)/flat_signoff && mkdir -p $(4)/flat_signoff
+	ln -s $(PBUF_ROOT)/build/signoff/pbuf_bank $(4)/flat_signoff/pbuf_bank
+	ln -s $(3) $(4)/flat_signoff/pbuf_top
+	$(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(1) TOP_REPORTS=$(2) \
+	  SCAN_WORK=$(4)/scan chain-report-top scan-sim-slice
+	$(MAKE) -j1 FLAT_SIGNOFF=$(4)/flat_signoff FLAT_WORK=$(4)/flat flat-timing
+	$(MAKE) -j1 SLICE_TOP=$(3) SLICE_WORK=$(4)/slice slice-check
+	$(MAKE) -j1 COLLAR_TOP=$(1)/6_final.v COLLAR_WORK=$(4)/collar collar-check
+	$(MAKE) -j1 MBIST_TOP_NETLIST=$(1)/6_final.v MBIST_WORK=$(4)/mbist MBIST_TOP_DESIGN=$(5) mbist-faults
+endef
+
 refused-checks:
-	test -s $(REFUSED_SIGNOFF)/report.json
-	rm -rf $(REFUSED_CHECKS)/flat_signoff && mkdir -p $(REFUSED_CHECKS)/flat_signoff
-	ln -s $(PBUF_ROOT)/build/signoff/pbuf_bank $(REFUSED_CHECKS)/flat_signoff/pbuf_bank
-	ln -s $(REFUSED_SIGNOFF) $(REFUSED_CHECKS)/flat_signoff/pbuf_top
-	$(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(REFUSED_RESULTS) TOP_REPORTS=$(REFUSED_REPORTS) \
-	  SCAN_WORK=$(REFUSED_CHECKS)/scan chain-report-top scan-sim-slice
-	$(MAKE) -j1 FLAT_SIGNOFF=$(REFUSED_CHECKS)/flat_signoff FLAT_WORK=$(REFUSED_CHECKS)/flat flat-timing
-	$(MAKE) -j1 SLICE_TOP=$(REFUSED_SIGNOFF) SLICE_WORK=$(REFUSED_CHECKS)/slice slice-check
-	$(MAKE) -j1 COLLAR_TOP=$(REFUSED_RESULTS)/6_final.v COLLAR_WORK=$(REFUSED_CHECKS)/collar collar-check
-	$(MAKE) -j1 MBIST_TOP_NETLIST=$(REFUSED_RESULTS)/6_final.v MBIST_WORK=$(REFUSED_CHECKS)/mbist \
-	  MBIST_TOP_DESIGN=$(PBUF_ROOT)/signoff/designs/pbuf_top_refused.json mbist-faults
+	$(call release_checks,$(REFUSED_RESULTS),$(REFUSED_REPORTS),$(REFUSED_SIGNOFF),$(REFUSED_CHECKS),$(PBUF_ROOT)/signoff/designs/pbuf_top_refused.json)
 
 # ---- Hand-off of release 1.1 ----------------------------------------
 # The partition's files are release 1.0's. The top's are the ECO's, with

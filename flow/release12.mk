@@ -56,3 +56,28 @@ release12-top: $(RELEASE12_RTL)
 
 release12-top-check: $(RELEASE12_RTL)
 	$(RELEASE12_TOP_MAKE) top-check
+
+# ====================================================================
+# Sign-off and own checks
+# ====================================================================
+
+RELEASE12_RESULTS := $(RELEASE12_TOP_RESULTS)/eco
+RELEASE12_REPORTS := $(RELEASE12_TOP_WORK)/reports/asap7/pbuf_top/base
+RELEASE12_SIGNOFF := $(PBUF_ROOT)/build/signoff/pbuf_top_release12
+RELEASE12_CHECKS  := $(PBUF_ROOT)/build/release12_checks
+
+.PHONY: release12-bench release12-signoff release12-checks
+
+release12-bench: $(RELEASE12_RTL) $(RELEASE12_TB)
+	$(SIGNOFF) run signoff/pbuf_top_release12.toml -j $(SIGNOFF_J) --only lock,design,bench \
+	  --out build/signoff/pbuf_top_release12.bench
+
+release12-signoff: $(RELEASE12_RTL) $(RELEASE12_TB)
+	$(SIGNOFF) run signoff/pbuf_top_release12.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_RUN_FLAGS) --out $(RELEASE12_SIGNOFF)
+
+# The checks of release 1.0 on the new top's database and sign-off run,
+# with work folders of their own. The flat timing reads a sign-off folder
+# whose top is release 1.2's.
+release12-checks:
+	$(RELEASE12_TOP_MAKE) -j1 top-check top-check-tests
+	$(call release_checks,$(RELEASE12_RESULTS),$(RELEASE12_REPORTS),$(RELEASE12_SIGNOFF),$(RELEASE12_CHECKS),$(PBUF_ROOT)/signoff/designs/pbuf_top_release12.json)

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# release12.mk
+# Release 1.2 bench runs on release 1.1's RTL
+# ----------------------------------------------------------------------
+
+# Included after flow/release12.mk. Release 1.2's testbench, built on the
+# RTL of release 1.1, must fail each run that checks a release 1.2 mend.
+
+.PHONY: release12-bench-tests
+
+comma := ,
+
+RELEASE12_OLD_WORK := $(PBUF_ROOT)/build/eco/release_1_2/old_rtl_bench
+RELEASE12_OLD_RTL   = $(REFUSED_RTL_FILES)
+RELEASE12_TB_FILES := pbuf_tb_pkg pbuf_tb_apb pbuf_tb_ingress pbuf_tb_egress pbuf_tb_scoreboard pbuf_tb
+
+# Run $(1) with plusargs $(2) must fail and print $(3).
+define release12_expect_fail
+	@cd $(PBUF_ROOT) && timeout 300 $(RELEASE12_OLD_WORK)/obj/bench $(2) > $(RELEASE12_OLD_WORK)/$(1).log 2>&1; \
+	if grep -qx 'BENCH PASS' $(RELEASE12_OLD_WORK)/$(1).log; then \
+	  echo "FAIL $(1): passed on release 1.1's RTL"; exit 1; fi
+	@grep -qF -- '$(3)' $(RELEASE12_OLD_WORK)/$(1).log || \
+	  { echo "FAIL $(1): failed without '$(3)'"; tail -5 $(RELEASE12_OLD_WORK)/$(1).log; exit 1; }
+	@echo "ok   $(1): $$(grep -m1 -F -- '$(3)' $(RELEASE12_OLD_WORK)/$(1).log | sed 's/^ *//' | cut -c1-160)"
+endef
+
+release12-bench-tests: $(REFUSED_RTL) $(RELEASE12_TB)
+	rm -rf $(RELEASE12_OLD_WORK)
+	mkdir -p $(RELEASE12_OLD_WORK)
+	timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+	  --top-module pbuf_tb -o bench --Mdir $(RELEASE12_OLD_WORK)/obj \
+	  $(RELEASE12_OLD_RTL) $(sort $(wildcard $(PBUF_ROOT)/tb/models/*.v)) \
+	  $(foreach file,$(RELEASE12_TB_FILES),$(RELEASE12_SRC)/tb/$(file).sv) > $(RELEASE12_OLD_WORK)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE12_OLD_WORK)/build.log; echo "FAIL release12 bench: no build"; exit 1; }
+	$(call release12_expect_fail,row_rate,+test=row_rate,cells accepted in 20000 cycles$(comma) expected 20000)
+	$(call release12_expect_fail,free_order,+test=free_order,expected page 44 from queue 4$(comma) seen page 184)
+	$(call release12_expect_fail,near_empty,+test=near_empty,expected page 5)
+	$(call release12_expect_fail,ready_edge,+test=latency,in_ready is 1 from rising edge 138 with rst_n high$(comma) expected 142)
+	@echo "PASS release12-bench-tests: release 1.2's runs fail on release 1.1's RTL"
