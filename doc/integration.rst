@@ -394,7 +394,10 @@ Scan                         The top has no lockup latch where a chain changes c
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
                              signed off.
 Spare cells                  The top region holds no spare cells, so every later change of the logic,
-                             release 1.1 included, needs new base layers and not metal alone.
+                             releases 1.1 and 1.2 included, needs new base layers and not metal alone.
+One-cell rate at skew 64     One-cell packets with three copies at a skew of 64 cycles sustain 336 to 475
+                             cells written per 1,000 cycles over twelve seeds, below the stated 400 in
+                             five (Apricot-PBUF Specification, sections 6.2 and 16.8).
 Risks as built               The collar muxes in the partition's slice channels, the six-cycle read and
                              the reclaim read-modify-writes on the page-table RAMs are measured in the
                              Apricot-PBUF Specification, section 16.7.

@@ -606,7 +606,16 @@ Packets                        Stated, per 1,000 cycles     Measured, per 1,000 
 Five cells, skew 64            1,000 written, 3,000 read    1,000 written, 3,000 read    ``five``
 Four cells                     1,000 written, 3,000 read    1,000 written, 3,000 read    ``five``
 One cell                       400 written, 1,200 read      573 written, 1,734 read      ``short``
+One cell, skew 64              400 written, 1,200 read      336 to 475 written, 1,008    ``short_skew``
+                                                            to 1,425 read
 ============================== ============================ ============================ ==================
+
+The one-cell rate at skew 64 is the range over seeds 1 to 12 of the run
+``short_skew`` (``make release12-short-skew``), each measured over 20,000
+cycles from cycle 3,000. Five of the twelve seeds fall below the stated 400,
+so the stated rate is not met at the largest specified skew (section 16.8).
+The sign-off bench runs ``short_skew`` after ``short`` and holds it to the
+budget model's 310 cells per 1,000 cycles.
 
 The rate for packets of 4 to 16 cells is the figure of the bench run
 ``workload`` in section 14. Two-cell and three-cell packets are not
@@ -2166,8 +2175,20 @@ Top hold margin                  Hold is met by 3.7 ps at the fast corner (3.7 p
                                  the clock-arrival causes of runs/pbuf_top_eco_2.rst, section 3,
                                  were not removed.
 Spare cells                      The flow places no spare cells in the top region. Every later change
-                                 of the logic, release 1.1 included, therefore needs new base layers
-                                 (a change of the cell layers, not metal only).
+                                 of the logic, releases 1.1 and 1.2 included, therefore needs new base
+                                 layers (a change of the cell layers, not metal only).
+One-cell rate at skew 64         The stated 400 cells written per 1,000 cycles is missed at the
+                                 largest specified skew: 336 to 475 over twelve seeds, below 400 in
+                                 five (section 6.2). In the slow runs the span logs stay full, the
+                                 records of one packet reach the batch table more than a window
+                                 apart, and the page table's budget of section 6.1 is exceeded.
+                                 The floor of 310 in the bench was not seen to fail.
+Row rate bench input             The input of run ``row_rate``'s first phase (four-cell packets at
+                                 skew 0) gives exactly 1,000 cells per 1,000 cycles on release 1.1's
+                                 RTL as well. Only the second phase, whose free list is first
+                                 ordered by row, fails on release 1.1.
+Fallback pages                   No run checks which page the longest-queue fallback hands out.
+                                 ``near_empty`` checks the fallback to the other row once.
 ================================ ====================================================================
 
 17 Release 1.1
