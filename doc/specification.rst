@@ -2389,3 +2389,80 @@ cells. The port's input delay counts from the clock arrival of the
 register nearest the mean arrival, and the new clock sinks moved that
 reference 3.7 ps later; the data path's buffers took 1.0 ps more, on wire
 loads up to 0.6 fF larger; the capture clock came 3.6 ps later.
+
+18 Release 1.2
+==============
+
+Release 1.2 mends two functional faults of release 1.1 and one of the
+project's own checks. The RTL changes only in the top, and the top is laid
+out anew by the release 1.0 top flow on the released partition, whose
+sign-off, views and databases are those of release 1.0.
+
+18.1 Reason
+-----------
+
+The faults are given in the following table.
+
+============================ ====================================================================
+Fault                        Cause
+============================ ====================================================================
+Writer below one cell per    With four-cell packets all pages came from one free-list queue, and
+cycle with three copies      reclaim could put pages of one row next to each other in it. The
+                             three copies' reads of a page and the writes of the next page then
+                             used one single-port row in every cycle, the holding buffer could not
+                             drain, and the writer waited for credits (997 to 999.8 cells per
+                             1,000 cycles).
+Free-list queues newest      A queue whose region and head were empty was served from the newest
+first                        page of its combining register, and a push could pass pages waiting
+                             there.
+Flat timing derate           Flat timing read the top's constraints alone, so the partitions'
+                             ``fakeram_256x64`` got the 5% of every cell in place of its 10%.
+============================ ====================================================================
+
+18.2 Change
+-----------
+
+The changes of the RTL patch are given in the following table.
+
+========================== ==================================================================
+Module                     Change
+========================== ==================================================================
+``pbuf_writer``            Row register ``last_row``; the page is taken from queue
+                           {not ``last_row``, P[1:0]}, then {``last_row``, P[1:0]}, then the
+                           longest queue (section 2.1)
+``pbuf_free_list``         Eight queues by P[2:0], regions of 16 words, round-robin over eight
+                           queues and a three-level longest-queue choice
+``pbuf_free_list_queue``   The combining register is a ring read from its oldest slot, by the
+                           bypass and by the word write, and its oldest page goes ahead of a
+                           push
+``pbuf_pkg``, ``pbuf_top`` ``FL_QUEUES`` of 8 and the wider free-list nets
+========================== ==================================================================
+
+Flat timing reads ``flow/sdc/pbuf_top_flat.sdc`` after the top's
+constraints. It gives ``fakeram_256x64`` its 10% derate and fails when no
+such cell is loaded.
+
+18.3 Verification
+-----------------
+
+The testbench patch adds three runs and one check to every run, in the
+following table. Each is seen to fail on the RTL of release 1.1
+(``make release12-bench-tests``).
+
+================ ========================================================================
+Run or check     Content
+================ ========================================================================
+``row_rate``     Four-cell packets at skew 0, and packets of 4 to 16 cells at skew 64
+                 on a free list first ordered by row, each counted exactly over 20,000
+                 cycles from cycle 3,000: 20,000 cells accepted and 60,000 read
+``free_order``   Pages freed into the otherwise empty queues 0 and 4 in known orders,
+                 including pages freed behind a waiting page and through the region,
+                 each page handed out checked against the order freed
+``short_skew``   One-cell packets with three copies at skew 64 (section 6.2)
+``in_ready``     Every run checks that ``in_ready`` is 1 from the 142nd rising edge of
+                 ``clk`` at which ``rst_n`` is 1
+================ ========================================================================
+
+The bench keeps twelve runs, so the new runs follow ``five``, ``near_empty``
+and ``short`` in the same simulation, after a new reset. ``near_empty``
+expects the page order of section 2.1.
