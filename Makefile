@@ -33,6 +33,8 @@ help:
 	@echo "make release12-bench-tests  release 1.2's runs seen to fail on release 1.1's RTL"
 	@echo "make release12-top     release 1.2's top, a new run of the top flow (flow/release12.mk)"
 	@echo "make release12-signoff sign-off of release 1.2's top; release12-checks the own checks on it"
+	@echo "make signoff-release12 release 1.2 from one checkout: partition, new top, sign-off, own checks"
+	@echo "make release12-short-skew  one-cell packets at skew 64 over twelve seeds"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"

@@ -81,3 +81,34 @@ release12-signoff: $(RELEASE12_RTL) $(RELEASE12_TB)
 release12-checks:
 	$(RELEASE12_TOP_MAKE) -j1 top-check top-check-tests
 	$(call release_checks,$(RELEASE12_RESULTS),$(RELEASE12_REPORTS),$(RELEASE12_SIGNOFF),$(RELEASE12_CHECKS),$(PBUF_ROOT)/signoff/designs/pbuf_top_release12.json)
+
+# ====================================================================
+# Rebuild of release 1.2
+# ====================================================================
+
+# The partition flow and its sign-off (release 1.0's), the new top beside
+# the partition's sign-off run, then the top's sign-off and own checks,
+# with a table of each stage's wall time. SIGNOFF_RUN_FLAGS=--release
+# makes both sign-off runs release runs.
+RELEASE12_STAGE_LOG  = $(SIGNOFF_OUT)/stage_times_release12.tsv
+RELEASE12_STAGE      = bash flow/scripts/stage_time.sh $(RELEASE12_STAGE_LOG)
+RELEASE12_STAGES    := bank_flow signoff_bank top_flow signoff_top checks
+
+.PHONY: signoff-release12 release12-beside release12-signoff-bank release12-top-stage
+
+signoff-release12:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(RELEASE12_STAGE_LOG)
+	-$(RELEASE12_STAGE) bank_flow $(MAKE) -j1 bank-abstract
+	-$(MAKE) -j 2 release12-beside
+	-$(RELEASE12_STAGE) signoff_top $(MAKE) -j1 release12-signoff
+	-$(RELEASE12_STAGE) checks $(MAKE) -j1 release12-checks
+	$(PYTHON) flow/scripts/stage_times.py $(RELEASE12_STAGE_LOG) --expect $(RELEASE12_STAGES)
+
+release12-beside: release12-signoff-bank release12-top-stage
+
+release12-signoff-bank:
+	-$(RELEASE12_STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) $(SIGNOFF_RUN_FLAGS) \
+	  --out $(SIGNOFF_OUT)/pbuf_bank
+
+release12-top-stage:
+	-$(RELEASE12_STAGE) top_flow $(MAKE) -j1 release12-top
