@@ -119,12 +119,17 @@ handoff-refused:
 # pictures of release 1.0 (make pictures).
 .PHONY: pictures-refused
 
-pictures-refused:
-	test -s $(REFUSED_RESULTS)/6_final.odb
+# Picture of database $(1) named $(2)
+define top_picture
+	test -s $(1)
 	mkdir -p build/pictures
-	openroad -python -exit flow/scripts/layout_boxes.py $(REFUSED_RESULTS)/6_final.odb build/pictures/pbuf_top_refused.tsv
-	$(PYTHON_EXE) flow/scripts/layout_picture.py --boxes build/pictures/pbuf_top_refused.tsv \
-	  --out doc/images/pbuf_top_refused_routed.png --width 300
+	openroad -python -exit flow/scripts/layout_boxes.py $(1) build/pictures/$(2).tsv
+	$(PYTHON_EXE) flow/scripts/layout_picture.py --boxes build/pictures/$(2).tsv \
+	  --out doc/images/$(2)_routed.png --width 300
+endef
+
+pictures-refused:
+	$(call top_picture,$(REFUSED_RESULTS)/6_final.odb,pbuf_top_refused)
 
 # ==== ECO on the released top
 
