@@ -283,6 +283,14 @@ is after its repair stopped.
      - n/a
      - 0
      - 7,269.8
+   * - `pbuf_top_release12_1`_
+     - release 1.2 top, new run to the ECO's route, SIGNOFF FAIL on 3 slew misses
+     - +10.7
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 8,170.9
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -312,3 +320,4 @@ is after its repair stopped.
 .. _refused_eco_1: refused_eco_1.rst
 .. _refused_eco_2: refused_eco_2.rst
 .. _release_1_1: release_1_1.rst
+.. _pbuf_top_release12_1: pbuf_top_release12_1.rst

@@ -102,6 +102,33 @@ survive, and why, are listed in the specification's sections 16.3 and
 17.4, and the known weaknesses in its section 16.8 and the integration
 notes' section 8.
 
+Release 1.2 is in progress and not signed off. It mends two functional
+faults of release 1.1 and one of the project's own checks (the
+specification's section 18). The writer now takes each page on the bank
+row opposite to the page before it, from eight free-list queues by P[2:0],
+so that the reads of a page leave the other row free for the writes of the
+next, and every queue hands out freed pages first in, first out. Flat
+timing gives the partitions' RAMs their 10% derate. The RTL and testbench
+changes are patches in `eco/release_1_2/` on release 1.1's patched copy,
+with the sign-off configuration `signoff/pbuf_top_release12.toml`, and the
+top is laid out anew by the release 1.0 top flow on the released partition
+(`make release12-top`, or `make signoff-release12` for the whole release).
+The patched bench passes (`make release12-bench`), with exactly 1,000
+cells written and 3,000 read per 1,000 cycles over 20,000 cycles in both
+phases of run `row_rate`, and `make release12-bench-tests` shows the new
+runs failing on release 1.1's RTL. The one-cell rate at a skew of 64
+cycles is a listed miss: 336 to 475 cells written per 1,000 cycles over
+twelve seeds against the stated 400 (`make release12-short-skew`, the
+specification's sections 6.2 and 16.8). The first layout
+(`runs/pbuf_top_release12_1.rst`, picture
+`doc/images/pbuf_top_release12_routed.png`) routed to 0 markers and met
+setup (+10.7 ps) and hold (+5.9 ps), but its sign-off run failed on three
+slew misses (at most 14 ps over the 320 ps limit, on the partition clock
+feed and one hold buffer's input) and on the missing record row, so it is
+not signed off. Release 1.2 does not use release 1.1's ECO scripts
+(`flow/refused.mk`, `flow/scripts/refused_*.py`); they rebuild release 1.1
+as at its commit b8b0da7.
+
 Release 1.0 is commit f4b3eeb (record `runs/release_1_0.rst`, with its
 figures from the build of commit 983cc0c's content; rebuilt with every
 figure repeated in `runs/rebuild_2.rst`). Its table of targets is in the
@@ -126,7 +153,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the Python model tests, `signoff run --only lock,design,bench`,
 release 1.1's benches on the patched copy of the sources
-(`refused-bench`, `refused-extra-bench` and its bad inputs), coverage and
+(`refused-bench`, `refused-extra-bench` and its bad inputs), release 1.2's
+bench and its runs on release 1.1's RTL (`release12-bench`,
+`release12-bench-tests`), coverage and
 mutants at both levels, the partition flow through placement
 with its checks (each of which is seen to fail on a bad input in
 `tests/cases/`), and `signoff run --early` on both levels. Other targets are
