@@ -102,13 +102,38 @@ macros. The routed top is drawn in ``doc/images/pbuf_top_release12_routed.png``
 3 Own checks
 ------------
 
-``make release12-checks`` ran on this database and sign-off folder. Its
-results are given in section 4 of this record as far as they ran before
-it was written.
+``make release12-checks`` ran on this database and sign-off folder, and
+stopped at flat timing. The checks after it were then run one by one with
+the same settings. Their results, against release 1.1's, are given in the
+following table.
+
+=================================== ============================ ============================
+Check                               Release 1.1                  This run
+=================================== ============================ ============================
+Placed top floorplan                (placement of 1.0)           PASS 10 checks
+Top chains                          875 to 930 flops, 4.8%       982 to 983 flops, 0.1%
+Scan shift, 40 chains               1,186 cycles                 1,239 cycles
+Flat timing, setup and hold         +20.2 ps, +3.9 ps            -1.0 ps (FAIL), +0.06 ps
+Summed IR drop, VDD and VSS         2.641%, 2.184%               2.641%, 2.185%
+SLVT share, top and slice           8.71%, 7.73%                 7.86%, 7.39%
+Collar check                        0 misses                     0 misses
+MBIST with planted faults           16 of 16 runs                16 of 16 runs               
+=================================== ============================ ============================
+
+Flat timing read the new partition RAM derate in every run
+(``flat: sdc .../pbuf_top_flat.sdc``). Its one setup miss, in ``func`` and
+``mbist`` at the slow corner, is a top path from the port ``req_page[19]``
+to ``u_xbar.g_request[2].u_request.head_bank[1]``, 11.7 ps below the top's
+own sign-off figure, and its fast-corner hold is +0.06 ps. The worst path
+inside a partition reads +150.1 ps against the partition's +145.8 ps; the
+partition's own worst path ends at a RAM's write data input from
+``mbist_run_q``, and whether the flat run's worst inside path starts at a
+RAM was not read.
 
 4 Open
 ------
 
-The slew misses need a scripted ECO on the routed database before the
-sign-off run can pass, and the release's sign-off and own checks then run
-on the mended database. The partition needs no new run.
+The slew misses and the flat setup miss need a scripted ECO on the routed
+database, and the release's sign-off and own checks then run again on the
+mended database. The flat hold margin of 0.06 ps leaves nothing for that
+ECO. The partition needs no new run.

@@ -124,8 +124,9 @@ specification's sections 6.2 and 16.8). The first layout
 `doc/images/pbuf_top_release12_routed.png`) routed to 0 markers and met
 setup (+10.7 ps) and hold (+5.9 ps), but its sign-off run failed on three
 slew misses (at most 14 ps over the 320 ps limit, on the partition clock
-feed and one hold buffer's input) and on the missing record row, so it is
-not signed off. Release 1.2 does not use release 1.1's ECO scripts
+feed and one hold buffer's input) and on the missing record row, and flat
+timing across both levels missed setup by 1.0 ps on one port path, so it
+is not signed off. Release 1.2 does not use release 1.1's ECO scripts
 (`flow/refused.mk`, `flow/scripts/refused_*.py`); they rebuild release 1.1
 as at its commit b8b0da7.
 
