@@ -117,7 +117,7 @@ Flat timing, setup and hold         +20.2 ps, +3.9 ps            -1.0 ps (FAIL),
 Summed IR drop, VDD and VSS         2.641%, 2.184%               2.641%, 2.185%
 SLVT share, top and slice           8.71%, 7.73%                 7.86%, 7.39%
 Collar check                        0 misses                     0 misses
-MBIST with planted faults           16 of 16 runs                16 of 16 runs               
+MBIST with planted faults           16 of 16 runs                16 of 16 runs
 =================================== ============================ ============================
 
 Flat timing read the new partition RAM derate in every run
