@@ -615,7 +615,10 @@ The one-cell rate at skew 64 is the range over seeds 1 to 12 of the run
 cycles from cycle 3,000. Five of the twelve seeds fall below the stated 400,
 so the stated rate is not met at the largest specified skew (section 16.8).
 The sign-off bench runs ``short_skew`` after ``short`` and holds it to the
-budget model's 310 cells per 1,000 cycles.
+budget model's 310 cells per 1,000 cycles. ``make release12-short-skew``
+then runs ``short_skew`` at a skew of 1,024 cycles, far outside the
+specified range, where 295 cells are written per 1,000 cycles and the
+floor fails the run.
 
 The rate for packets of 4 to 16 cells is the figure of the bench run
 ``workload`` in section 14. Two-cell and three-cell packets are not
@@ -2182,7 +2185,6 @@ One-cell rate at skew 64         The stated 400 cells written per 1,000 cycles i
                                  five (section 6.2). In the slow runs the span logs stay full, the
                                  records of one packet reach the batch table more than a window
                                  apart, and the page table's budget of section 6.1 is exceeded.
-                                 The floor of 310 in the bench was not seen to fail.
 Row rate bench input             The input of run ``row_rate``'s first phase (four-cell packets at
                                  skew 0) gives exactly 1,000 cells per 1,000 cycles on release 1.1's
                                  RTL as well. Only the second phase, whose free list is first

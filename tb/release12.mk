@@ -45,7 +45,9 @@ release12-bench-tests: $(REFUSED_RTL) $(RELEASE12_TB)
 
 # One-cell packets at the largest specified skew, seeds 1 to 12, each run
 # on its own. The rate falls below the stated 400 in some seeds, so the
-# runs are judged by their floor and the table is printed.
+# runs are judged by their floor and the table is printed. The floor is
+# then seen to fail on a skew of 1,024 cycles, far outside the specified
+# range.
 RELEASE12_SKEW_WORK  := $(PBUF_ROOT)/build/eco/release_1_2/short_skew
 RELEASE12_SKEW_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 
@@ -60,3 +62,10 @@ release12-short-skew: $(RELEASE12_RTL) $(RELEASE12_TB)
 	  echo "seed $$seed $$verdict $${line#short_skew: }"; \
 	done | tee $(RELEASE12_SKEW_WORK)/table.txt
 	@! grep -q ' FAIL ' $(RELEASE12_SKEW_WORK)/table.txt
+	@cd $(PBUF_ROOT) && timeout 300 $(RELEASE12_SKEW_WORK)/obj/bench +test=short_skew +skew=1024 +seed=1 \
+	  > $(RELEASE12_SKEW_WORK)/floor_skew_1024.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(RELEASE12_SKEW_WORK)/floor_skew_1024.log; then \
+	    echo "FAIL short_skew floor: passed at skew 1024"; exit 1; fi; \
+	  line=$$(grep -m1 -F 'below 310 per 1,000 cycles' $(RELEASE12_SKEW_WORK)/floor_skew_1024.log) || \
+	    { echo "FAIL short_skew floor: failed at skew 1024 without its floor message"; exit 1; }; \
+	  echo "ok   short_skew floor at skew 1024: $${line#*: }"
