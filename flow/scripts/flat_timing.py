@@ -28,7 +28,8 @@ SUMMARY_DIGITS_NS = 0.000001
 
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 TOTALS_LINE = re.compile(rf"^(setup|hold)\s+wns ({NUMBER}) tns ({NUMBER}) violators (\d+)$")
-LEVELS_LINE = re.compile(rf"^(setup|hold)\s+(inside|crossing|top)\s+endpoints\s+(\d+) worst ({NUMBER}|none)$")
+LEVELS_LINE = re.compile(rf"^(setup|hold)\s+(inside|crossing|top)\s+endpoints\s+(\d+) worst "
+                         rf"(?:({NUMBER})(?: from (\S+) to (\S+))?|(none))$")
 REFERENCE_LINE = re.compile(rf"^(\S+)\s+reference (flat|signoff)\s+(\S+) early ({NUMBER}) late ({NUMBER})$")
 REGISTERS_LINE = re.compile(
     rf"^(\S+)\s+(partition|top)\s+registers\s+(\d+)(?: min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}))?$")
@@ -254,8 +255,9 @@ def parse_levels(path, lines):
         found = LEVELS_LINE.match(line)
         if not found or found.group(2) in levels[found.group(1)]:
             raise unparsed(path, number, line)
-        worst = None if found.group(4) == "none" else float(found.group(4))
-        levels[found.group(1)][found.group(2)] = {"endpoints": int(found.group(3)), "worst": worst}
+        worst = None if found.group(7) else float(found.group(4))
+        levels[found.group(1)][found.group(2)] = {"endpoints": int(found.group(3)), "worst": worst,
+                                                  "from": found.group(5), "to": found.group(6)}
     for check in CHECKS:
         for name in CLASSES:
             if name not in levels[check]:
@@ -419,6 +421,16 @@ def write_summary(options, runs, failures, misses, renamed):
         lines += ["hier_wns is the top's sign-off figure, bank_wns the partition's, and inside_difference",
                   "compares the worst path inside a partition with the partition's figure.", ""]
 
+    rows = [["mode", "corner", "check", "class", "slack", "startpoint", "endpoint"]]
+    for key, run in sorted(runs.items()):
+        for check in CHECKS:
+            for name in CLASSES:
+                if run[check][name] is not None and run[check].get(f"{name}_from"):
+                    rows.append([run["mode"], run["corner"], check, name, text_number(run[check][name]),
+                                 run[check][f"{name}_from"], run[check][f"{name}_to"]])
+    if len(rows) > 1:
+        lines += ["Worst path of each class, by its two ends", ""] + table(rows) + [""]
+
     rows = [["mode", "corner", "clock", "level", "registers", "min", "mean", "max"]]
     for key, run in sorted(runs.items()):
         for entry in run["arrivals"]:
@@ -550,6 +562,8 @@ def main():
             for name in CLASSES:
                 entry[name] = result["levels"][check][name]["worst"]
                 entry[f"{name}_endpoints"] = result["levels"][check][name]["endpoints"]
+                entry[f"{name}_from"] = result["levels"][check][name]["from"]
+                entry[f"{name}_to"] = result["levels"][check][name]["to"]
             if options.level == "top":
                 bank = figures["pbuf_bank"][(mode, corner, check)]
                 inside = entry["inside"]

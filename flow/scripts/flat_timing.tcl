@@ -180,7 +180,7 @@ foreach {side check} {max setup min hold} {
 # ---- Worst slack by level --------------------------------------------
 # Each endpoint's worst path is classed by where its startpoint and
 # endpoint lie: inside one partition, across a partition boundary, or in
-# the top only.
+# the top only. Each class's worst path is named by its two ends.
 proc place_of {pin} {
   global level
   set name [get_full_name $pin]
@@ -211,11 +211,16 @@ foreach {side check} {max setup min hold} {
     }
     set slack [$end slack]
     incr count($class)
-    if {$worst($class) eq "" || $slack < $worst($class)} { set worst($class) $slack }
+    if {$worst($class) eq "" || $slack < $worst($class)} {
+      set worst($class) $slack
+      set worst_path($class) "from [get_full_name [get_property $end startpoint]] to [get_full_name [$end pin]]"
+    }
   }
   foreach class {inside crossing top} {
     set value none
-    if {$worst($class) ne ""} { set value [ns [sta::time_sta_ui $worst($class)]] }
+    if {$worst($class) ne ""} {
+      set value "[ns [sta::time_sta_ui $worst($class)]] $worst_path($class)"
+    }
     puts $out [format "%-6s %-9s endpoints %7d worst %s" $check $class $count($class) $value]
   }
 }
