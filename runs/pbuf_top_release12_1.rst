@@ -68,11 +68,13 @@ checks:
 The slew misses are on two nets. ``delaynet_30_clk``, driven by
 ``delaybuf_30_clk`` (BUFx24), feeds the four partition clock buffers
 across the die and ``delaybuf_31_clk``, and reaches ``u_bank1_clock_buffer/A``
-at 325 ps (slow) and 329 ps (fast). ``wire21860`` (BUFx3) drives a long
-wire to ``hold21869/A`` at 334 ps. The flow's own repairs do not see either
-net: the first is a clock net, and on the second the flow's parasitics
-give less than sign-off's. The record check asks for a ``--record`` run,
-which is kept for the database that passes.
+at 325 ps (slow) and 329 ps (fast). ``wire21859`` (BUFx3), a buffer of
+the ECO's slew repair, drives ``net21851`` to three partitions'
+``wr_data[57]`` and to ``hold21869/A``, which it reaches at 334 ps, and
+``wire21860``'s own output reads 322 ps. The flow's repairs leave clock
+nets alone, and the ECO timed the wires of its new buffers from their
+placement; once routed, they were longer. The record check asks for a
+``--record`` run, which is kept for the database that passes.
 
 Every other check passed, with these figures, against release 1.1:
 
