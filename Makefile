@@ -33,7 +33,6 @@ help:
 	@echo "make release12-bench-tests  release 1.2's runs seen to fail on release 1.1's RTL"
 	@echo "make release12-top     release 1.2's top, a new run of the top flow (flow/release12.mk)"
 	@echo "make release12-signoff sign-off of release 1.2's top; release12-checks the own checks on it"
-	@echo "make signoff-release12 release 1.2 from one checkout: partition, new top, sign-off, own checks"
 	@echo "make release12-short-skew  one-cell packets at skew 64 over twelve seeds"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
@@ -41,8 +40,9 @@ help:
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
 	@echo "make top-check    placed pbuf_top held to its floorplan and scan targets"
 	@echo "make pictures     routed layout pictures of both levels"
-	@echo "make signoff      both releases: both levels to GDS, the 1.1 ECO, signoff on all three, own checks"
-	@echo "make refused-eco  release 1.1's ECO on the released top (flow/refused.mk)"
+	@echo "make signoff      release 1.2 from one checkout: partition, new top, sign-off of both, own checks"
+	@echo "make handoff-release12 release 1.2's hand-off in build/handoff_1_2"
+	@echo "make refused-eco  release 1.1's ECO on the released top (flow/refused.mk; outside the build)"
 	@echo "make refused-checks  the own checks on the ECO's netlists and sign-off folder"
 	@echo "make handoff-refused release 1.1's hand-off in build/handoff_1_1"
 	@echo "make pictures-refused routed layout picture of release 1.1's top"
@@ -113,69 +113,45 @@ pictures: $(BANK_GDS) $(TOP_ECO_GDS)
 # Sign-off
 # ====================================================================
 
-# Every level to GDS, then the command on each level and the project's
-# own checks on the routed databases. The partition's own run goes beside
-# the top's flow, and the top's run waits for both, because its levels
-# check reads the partition's report. A failed stage does not stop the
-# later ones, so that one rebuild shows every miss; the stage table at the
-# end fails the target if any stage failed. Thread counts are pinned so
-# that a rebuild repeats exactly.
+# Release 1.2 to GDS, then the command on each level and the project's
+# own checks on the routed top. The partition's own run goes beside the
+# top's flow, and the top's run waits for both, because its levels check
+# reads the partition's report. A failed stage does not stop the later
+# ones, so that one rebuild shows every miss; the stage table at the end
+# fails the target if any stage failed. Thread counts are pinned so that a
+# rebuild repeats exactly. The top's routes and ECO routes hold up to
+# 27 GB and a sign-off run about 9 GB; no second route may run beside
+# them, since two routes of the top have run this machine out of memory.
+# SIGNOFF_RUN_FLAGS=--release makes both sign-off runs release runs,
+# judged by the release bars.
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_BANK_J := 4
 SIGNOFF_TOP_J  := 12
 SIGNOFF_RUN_FLAGS ?=
 STAGE_LOG      := $(SIGNOFF_OUT)/stage_times.tsv
 STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
-STAGE_NAMES    := bank_flow signoff_bank refused_synth top_flow top_eco signoff_top refused_eco \
-                  signoff_refused top_check scan_checks flat_timing slice_check collar_check refused_checks
+STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco top_eco2 signoff_top checks
 
-.PHONY: signoff-beside signoff-bank signoff-top-flow signoff-after-eco \
-        signoff-top signoff-refused-eco signoff-refused stage-times-tests eco-attempts-tests
+.PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests eco-attempts-tests
 
-# Release 1.1 is built on release 1.0: its synthesis goes beside the top
-# flow, its ECO on the released top beside the top's sign-off run, and its
-# own sign-off run and checks follow those of 1.0. The ECO's route holds
-# up to 26 GB and the sign-off run about 9 GB; no second route may run
-# beside them, since two routes of the top have run this machine out of
-# memory. SIGNOFF_RUN_FLAGS=--release makes the three sign-off runs the
-# release runs, judged by the release bars.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
 	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
 	-$(MAKE) -j 2 signoff-beside
-	-$(MAKE) -j 2 signoff-after-eco
-	-$(STAGE) signoff_refused $(MAKE) -j1 signoff-refused
-	-$(STAGE) top_check $(MAKE) -j1 top-check top-check-tests
-	-$(STAGE) scan_checks $(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_ECO_RESULTS) \
-	  chain-report chain-report-top scan-sim-slice
-	-$(STAGE) flat_timing $(MAKE) -j1 flat-timing flat-check-tests
-	-$(STAGE) slice_check $(MAKE) -j1 slice-check
-	-$(STAGE) collar_check $(MAKE) -j1 collar-check collar-check-tests
-	-$(STAGE) refused_checks $(MAKE) -j1 refused-checks
+	-$(STAGE) signoff_top $(MAKE) -j1 release12-signoff
+	-$(STAGE) checks $(MAKE) -j1 release12-checks
 	$(PYTHON) flow/scripts/stage_times.py $(STAGE_LOG) --expect $(STAGE_NAMES)
 
 signoff-beside: signoff-bank signoff-top-flow
 
 signoff-bank:
-	-$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_bank
-	$(STAGE) refused_synth $(MAKE) -j1 refused-synth
+	-$(STAGE) signoff_bank $(SIGNOFF) run signoff/pbuf_bank.toml -j $(SIGNOFF_BANK_J) $(SIGNOFF_RUN_FLAGS) \
+	  --out $(SIGNOFF_OUT)/pbuf_bank
 
 signoff-top-flow:
-	-$(STAGE) top_flow $(MAKE) -j1 top-final
-	$(STAGE) top_eco $(MAKE) -j1 top-eco
-
-signoff-after-eco: signoff-top signoff-refused-eco
-
-signoff-top:
-	$(STAGE) signoff_top $(SIGNOFF) run signoff/pbuf_top.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_top
-
-signoff-refused-eco:
-	$(STAGE) refused_eco $(MAKE) -j1 refused-eco
-
-# The ECO's configuration reads the patched testbench as well as the
-# patched RTL.
-signoff-refused: refused-src
-	$(SIGNOFF) run signoff/pbuf_top_refused.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/pbuf_top_refused
+	-$(STAGE) top_flow $(MAKE) -j1 release12-top-final
+	-$(STAGE) top_eco $(MAKE) -j1 release12-top-eco
+	$(STAGE) top_eco2 $(MAKE) -j1 release12-top
 
 # ---- DRC coverage ----------------------------------------------------
 # The drc check reads a fifth of each die's windows, drawn by its seed.
@@ -190,11 +166,12 @@ drc-coverage:
 	for seed in $(DRC_SEEDS); do \
 	  $(SIGNOFF) run signoff/pbuf_bank.toml --only drc --seed $$seed -j $(SIGNOFF_BANK_J) \
 	    --out $(SIGNOFF_OUT)/pbuf_bank.drc_seed$$seed || exit 1; \
-	  $(SIGNOFF) run signoff/pbuf_top.toml --only drc --seed $$seed -j $(SIGNOFF_TOP_J) \
-	    --out $(SIGNOFF_OUT)/pbuf_top.drc_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/pbuf_top_release12.toml --only drc --seed $$seed -j $(SIGNOFF_TOP_J) \
+	    --out $(SIGNOFF_OUT)/pbuf_top_release12.drc_seed$$seed || exit 1; \
 	done
 	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_bank/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_bank.drc_seed$(seed)/drc)
-	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_top/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_top.drc_seed$(seed)/drc)
+	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_top_release12/drc \
+	  $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_top_release12.drc_seed$(seed)/drc)
 
 drc-windows-tests:
 	@mkdir -p build/drc_cases/empty

@@ -86,7 +86,7 @@ define release_checks
 	ln -s $(PBUF_ROOT)/build/signoff/pbuf_bank $(4)/flat_signoff/pbuf_bank
 	ln -s $(3) $(4)/flat_signoff/pbuf_top
 	$(MAKE) -j1 SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(1) TOP_REPORTS=$(2) \
-	  SCAN_WORK=$(4)/scan chain-report-top scan-sim-slice
+	  SCAN_WORK=$(4)/scan chain-report chain-report-top scan-sim-slice
 	$(MAKE) -j1 FLAT_SIGNOFF=$(4)/flat_signoff FLAT_WORK=$(4)/flat flat-timing
 	$(MAKE) -j1 SLICE_TOP=$(3) SLICE_WORK=$(4)/slice slice-check
 	$(MAKE) -j1 COLLAR_TOP=$(1)/6_final.v COLLAR_WORK=$(4)/collar collar-check

@@ -11,7 +11,7 @@
 TOP_CORES       := 4
 TOP_ROUTE_CORES := 12
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco \
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 \
         top-clock-report top-check top-check-tests top-report top-paths top-clean
 
 # ====================================================================
@@ -159,8 +159,6 @@ $(TOP_GDS): $(TOP_ROUTED) $(BANK_MERGE_GDS) $(call stamp,$(TOP_STAMP)_final)
 # report and GDS of that variant are the hand-off.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco
 TOP_ECO_GDS     := $(TOP_ECO_RESULTS)/6_final.gds
-TOP_ECO_LOGS    := $(TOP_WORK)/logs/asap7/pbuf_top/eco
-TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES)
 STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/scripts/eco_route.py \
                    $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(PBUF_FLOW)/pbuf_top/eco.mk \
                    $(PBUF_FLOW)/pbuf_top/eco_stop_pins.txt
@@ -168,19 +166,40 @@ STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/scripts/eco_route.p
 # whose net the next attempt routes afresh.
 TOP_ECO_ATTEMPTS ?= 4
 
+# One ECO round: $(1) the flow variant, $(2) the results folder of the
+# routed database that it mends, $(3) further settings of eco.tcl.
+define top_eco_round
+	rm -rf $(TOP_WORK)/results/asap7/pbuf_top/$(1) $(TOP_WORK)/logs/asap7/pbuf_top/$(1)
+	$(TOP_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco PBUF_ECO_SOURCE=$(2) $(3)
+	bash $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(TOP_WORK)/results/asap7/pbuf_top/$(1) \
+	  $(TOP_WORK)/logs/asap7/pbuf_top/$(1) $(TOP_ECO_ATTEMPTS) \
+	  $(TOP_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py
+	$(TOP_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ROUTE_CORES) do-6_final.sdc do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ROUTE_CORES) do-gds
+endef
+
 top-eco: $(TOP_ECO_GDS)
 
 $(TOP_ECO_GDS): $(TOP_GDS) $(call stamp,$(TOP_STAMP)_eco)
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  PBUF_ECO_SOURCE=$(TOP_RESULTS)
-	bash $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) \
-	  $(TOP_ECO_ATTEMPTS) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py
-	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
-	$(TOP_ECO_ORFS) do-gds
+	$(call top_eco_round,eco,$(TOP_RESULTS))
+
+# A run may add a second round on the first round's routed database, with
+# an edit of its own that eco.tcl sources ahead of its repairs
+# (TOP_ECO2_EDIT, a Tcl file).
+TOP_ECO2_EDIT   ?=
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco2
+TOP_ECO2_GDS     := $(TOP_ECO2_RESULTS)/6_final.gds
+STAMP_top_eco2   = $(STAMP_top_eco) $(TOP_ECO2_EDIT)
+
+top-eco2: $(TOP_ECO2_GDS)
+
+$(TOP_ECO2_GDS): $(TOP_ECO_GDS) $(call stamp,$(TOP_STAMP)_eco2)
+	test -n "$(TOP_ECO2_EDIT)" || { echo "top-eco2: TOP_ECO2_EDIT names no edit"; exit 1; }
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),PBUF_ECO_EDIT_TCL=$(TOP_ECO2_EDIT))
 
 ifneq ($(TOP_STAMP),top)
-$(foreach stage,sdc synth outline floorplan gp cts final eco, \
+$(foreach stage,sdc synth outline floorplan gp cts final eco eco2, \
   $(eval STAMP_$(TOP_STAMP)_$(stage) = $$(STAMP_top_$(stage))))
 endif
 

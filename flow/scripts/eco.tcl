@@ -83,6 +83,11 @@ foreach net [$block getNets] {
 # timed without parasitics until the next extraction.
 remove_fillers
 global_route -start_incremental
+# A run may name an edit of its own, made ahead of the repairs and
+# routed with them.
+if {[env_var_exists_and_non_empty PBUF_ECO_EDIT_TCL]} {
+  source $::env(PBUF_ECO_EDIT_TCL)
+}
 repair_design -slew_margin $::env(PBUF_ECO_SLEW_MARGIN) -cap_margin $::env(PBUF_ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(PBUF_ECO_SETUP_MARGIN) -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(PBUF_ECO_HOLD_MARGIN) -setup_margin 0 \

@@ -56,7 +56,7 @@ are release 1.0's. The ECO's own sign-off configuration,
 `signoff/pbuf_top_refused.toml`, holds the released top's ports, pins,
 outline, placement and clock tree frozen apart from the listed cells.
 
-Release 1.1 is commit b8b0da7 and is signed off. One `make signoff` from a clean clone into an
+Release 1.1 is commit b8b0da7 and is signed off. One `make signoff` of that commit from a clean clone into an
 empty build folder (record `runs/release_1_1.rst`, made in two parts from
 commits 3c83118 and b8b0da7, 263 minutes) rebuilt release 1.0 with every
 database checksum repeated, took the released top through the ECO, and ran
@@ -112,7 +112,7 @@ timing gives the partitions' RAMs their 10% derate. The RTL and testbench
 changes are patches in `eco/release_1_2/` on release 1.1's patched copy,
 with the sign-off configuration `signoff/pbuf_top_release12.toml`, and the
 top is laid out anew by the release 1.0 top flow on the released partition
-(`make release12-top`, or `make signoff-release12` for the whole release).
+(`make release12-top`, or `make signoff` for the whole release).
 The patched bench passes (`make release12-bench`), with exactly 1,000
 cells written and 3,000 read per 1,000 cycles over 20,000 cycles in both
 phases of run `row_rate`, and `make release12-bench-tests` shows the new
@@ -160,19 +160,20 @@ bench and its runs on release 1.1's RTL (`release12-bench`,
 mutants at both levels, the partition flow through placement
 with its checks (each of which is seen to fail on a bad input in
 `tests/cases/`), and `signoff run --early` on both levels. Other targets are
-listed by `make help`. `make signoff` rebuilds both releases from one
-checkout: both levels to GDS, the top taken through its ECO stage, and
-release 1.1's patched synthesis and ECO on the released top. It runs
-`signoff` on `pbuf_bank`, `pbuf_top` and `pbuf_top_refused`, then the
-project's own checks on both tops (chain reports, the scan shift
-simulation of the routed netlists, flat timing, the slice checks, the
-collar check and, on release 1.1, MBIST with planted faults), and ends
-with a table of each stage's wall time. `make signoff
-SIGNOFF_RUN_FLAGS=--release` makes its three sign-off runs release runs.
-`make handoff` collects the views and reports of release 1.0 that chip
-integration receives, and `make handoff-refused` those of release 1.1
-(`build/handoff_1_1`), whose top views are written from the ECO's
-database. `make mbist-faults` runs
+listed by `make help`. `make signoff` rebuilds release 1.2 from one
+checkout: the partition to GDS, release 1.2's top through its flow and
+both ECO rounds, `signoff` on `pbuf_bank` and `pbuf_top_release12`, then
+the project's own checks on the routed top (the placed top's floorplan
+check, chain reports of both levels, the scan shift simulation of the
+routed netlists, flat timing and its bad inputs, the slice checks, the
+collar check and MBIST with planted faults), and ends with a table of
+each stage's wall time. `make signoff SIGNOFF_RUN_FLAGS=--release` makes
+both sign-off runs release runs. `make handoff-release12` collects the
+views and reports of release 1.2 that chip integration receives
+(`build/handoff_1_2`), with the top's views written from the second ECO
+round's database. The targets of releases 1.0 and 1.1 (`make handoff`,
+`make pictures`, and release 1.1's ECO in `flow/refused.mk`) are outside
+the build and CI. `make mbist-faults` runs
 MBIST with planted macro faults on the RTL and the final netlists, `make
 collar-check` holds both final netlists to the collar structure, and
 `make drc-coverage` runs the drc check alone with further seeds.
