@@ -53,3 +53,22 @@ pbuf_top_refused,setup_slack_ns,0.026392
 pbuf_top_refused,synth_cells,43865
 pbuf_top_refused,timed_endpoints,51693
 pbuf_top_refused,wire_length_um,702009
+pbuf_top_release12,bench_mbist_cycles,2640
+pbuf_top_release12,bench_read_cells_per_kcycle,3000
+pbuf_top_release12,bench_read_latency_cycles,6
+pbuf_top_release12,bench_reclaim_pages_per_kcycle,1693
+pbuf_top_release12,bench_refused_per_kcycle,24
+pbuf_top_release12,bench_write_cells_per_kcycle,1000
+pbuf_top_release12,cell_area_um2,8172.16
+pbuf_top_release12,core_area_um2,78251.2
+pbuf_top_release12,die_area_um2,78251.2
+pbuf_top_release12,excepted_endpoints,538
+pbuf_top_release12,exceptions,15
+pbuf_top_release12,hold_slack_ns,0.005878
+pbuf_top_release12,max_delays_ns,1
+pbuf_top_release12,period_ns,1
+pbuf_top_release12,power_mw,285.409
+pbuf_top_release12,setup_slack_ns,0.010686
+pbuf_top_release12,synth_cells,49317
+pbuf_top_release12,timed_endpoints,56397
+pbuf_top_release12,wire_length_um,714294
