@@ -2468,3 +2468,55 @@ Run or check     Content
 The bench keeps twelve runs, so the new runs follow ``five``, ``near_empty``
 and ``short`` in the same simulation, after a new reset. ``near_empty``
 expects the page order of section 2.1.
+
+18.4 Implementation results
+---------------------------
+
+The top is a new run of the release 1.0 top flow on the patched RTL, on
+the released partition (``make release12-top``). Its route ended at 0
+router violations, and two ECO rounds followed on the routed database. The
+first is release 1.0's: slew repair, setup repair by resizing and hold
+repair, timed with the extracted parasitics. The second, with the same
+repairs, first gives the partition clock buffers of partitions 0 and 1 a
+feed buffer of their own (flow/scripts/eco_partition_clock.tcl). The tree
+had hung all four partition clock buffers on one net whose driver stands
+149 um from the buffers of partitions 0 and 1, and its wire gave them up
+to 329 ps of slew against the limit of 320. With the feed buffer the four
+partitions' clock pins arrive within 68 ps of each other at the slow
+corner, against 104 ps before, and every one arrives earlier, by 12 to 50
+ps. The results on the second round's database are given in the
+following table (run records pbuf_top_release12_1 and
+pbuf_top_release12_2).
+
+================================ ====================== ======================
+Figure                           Release 1.1            Release 1.2
+================================ ====================== ======================
+Setup slack, slow corner         +26.4 ps               +10.7 ps
+Hold slack, fast corner          +3.9 ps                +5.9 ps
+Worst slew, slow corner          (not recorded)         292 ps, limit 320 ps
+Clock latency, skew, slow        390 ps, 83 ps          383 ps, 90 ps
+Placed cells, cell area          52,819, 7,269.8 um2    59,661, 8,172.2 um2
+Power, workload run              284.6 mW               285.4 mW
+Static IR drop, top              2.42%                  2.42%
+Coverage, lines and branches     100% and 99.1%         100% and 98.9%
+Mutants, all and control         28 of 30, 18 of 20     29 of 30, 17 of 20
+``REFUSED`` per 1,000 cycles     38                     24
+Flat timing, setup and hold      +20.2 ps, +3.9 ps      +10.7 ps, +5.9 ps
+Summed IR drop, VDD and VSS      2.641%, 2.184%         2.641%, 2.185%
+SLVT share, top and slice        8.71%, 7.73%           7.86%, 7.39%
+Top scan chains                  875 to 930 flops       982 to 983 flops
+Scan shift, 40 chains            1,186 cycles           1,239 cycles
+Collar check, MBIST faults       0 misses, 16 of 16     0 misses, 16 of 16
+================================ ====================== ======================
+
+The worst setup path runs from ``u_reclaim.u_batch.count[1]`` to
+``u_reclaim.head_known[3]``, in logic that release 1.2 does not change.
+The cell area grew by 902 um2 (12%), from the four added free-list queues
+with their head and tail slots and from the tree's hold buffers.
+``REFUSED`` fell because consecutive pages now alternate page-table
+macros. Flat timing's worst paths equal sign-off's. Its port budgets count
+from the mean clock arrival of all the slice's registers, and the earlier
+partition clocks brought that mean close to the top registers' own, which
+sign-off uses. Its worst path inside a partition runs, as the partition's
+own worst path does, from ``mbist_run_q`` to a RAM's write data input, at
++150.4 ps against +145.8 ps.
