@@ -291,6 +291,14 @@ is after its repair stopped.
      - 0
      - 0
      - 8,170.9
+   * - `pbuf_top_release12_2`_
+     - release 1.2 top, second ECO round with the partition clock feed, SIGNOFF PASS
+     - +10.7
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 8,172.2
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -321,3 +329,4 @@ is after its repair stopped.
 .. _refused_eco_2: refused_eco_2.rst
 .. _release_1_1: release_1_1.rst
 .. _pbuf_top_release12_1: pbuf_top_release12_1.rst
+.. _pbuf_top_release12_2: pbuf_top_release12_2.rst
