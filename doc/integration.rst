@@ -376,7 +376,8 @@ the layout that is handed off.
 ============================ ==============================================================================
 Item                         State
 ============================ ==============================================================================
-Top hold margin              Hold is met by 3.7 ps at the fast corner (3.7 ps flat), on ``release_1_0``.
+Top hold margin              Hold is met by 5.9 ps at the fast corner (5.9 ps flat) on release 1.2's top
+                             (``pbuf_top_release12_2``), and was met by 3.7 ps on ``release_1_0``.
 ECO router                   The router stops with DRT-1231 on some scan pins when it repairs wires loaded
                              from a routed database; the cause was not found. The ECO stage routes the
                              nets of the known pins afresh and learns new ones by attempt
@@ -384,12 +385,14 @@ ECO router                   The router stops with DRT-1231 on some scan pins wh
 Liberty gaps                 No derate on setup and hold arcs, and the output wire folded into the pin
                              capacitance (section 2).
 Fast clock view              The fast view's ``clk`` maximum leaves out the partitions' registers
-                             (section 4.1).
+                             (section 4.1). On release 1.2 both slice views give a ``clk`` maximum
+                             below their minimum (section 10).
 Top IR share                 The top's VDD drop is 2.42% against 2.5%, with bumps every 40 um.
 RAM models                   Timing, power and drop of the RAMs rest on abstract, typical-only models.
 DRC and LVS                  With further seeds, the kit's DRC deck ran on at least 65 of the partition's
-                             130 windows and 304 of the top's 800 (``release_1_0``), with no marker. ASAP7 has no LVS deck, so LVS traced metal to cell pins without
-                             device extraction.
+                             130 windows and 304 of the top's 800 (``release_1_0``), with no marker; on
+                             release 1.2's top it ran on the default 160 of 800. ASAP7 has no LVS deck, so
+                             LVS traced metal to cell pins without device extraction.
 Scan                         The top has no lockup latch where a chain changes clock-gate branch within
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
                              signed off.
@@ -441,3 +444,50 @@ judge a packet mix. The interval must be shorter than the 4.3 s in which the
 count wraps, and each value read is up to 70 ``clk`` cycles old. A read of
 0x024 gives ``pslverr`` at 1 on release 1.0, which tells the two releases
 apart.
+
+10 Release 1.2
+==============
+
+Release 1.2 changes the writer's page choice, the free list and one
+project check (Apricot-PBUF Specification, section 18), and changes only
+the top. Its ports and its outline of 78,251 um2 are those of release
+1.0, and no register is added. Its pins are placed by release 1.0's
+floorplan script; its LEF was not compared with release 1.0's. The partition views and GDS are those of release 1.0.
+The top is a new layout, written from the database of the second ECO
+round, variant ``eco2`` of the work folder ``pbuf_top_release12``.
+``make handoff-release12`` collects the 30 files of release 1.2 in
+``build/handoff_1_2``, with the same names as those of release 1.0 and a
+manifest that names the release.
+
+The functional changes that a user sees are the following:
+
+- ``in_ready``, ``req_ready`` and ``span_ready`` rise from the 142nd
+  rising edge of ``clk`` at which ``rst_n`` is 1, against the 138th of
+  release 1.1, because the free list fills eight queues (section 4.2).
+- Pages are handed out on alternating bank rows, and each free-list queue
+  hands out freed pages in the order freed (Apricot-PBUF Interface
+  Specification, section 4.2).
+- ``REFUSED`` counts fewer cycles for the same traffic: 24 per 1,000
+  cycles in the workload run, against 38.
+
+The 1.2 top meets setup by 10.7 ps and hold by 5.9 ps at the fast corner,
+and flat timing across both levels gives the same two figures. The worst
+setup path lies in the reclaim batch, inside the top. The partitions'
+clock pins arrive earlier than on release 1.1's top, and within 68 ps of
+each other, because a feed buffer serves partitions 0 and 1 (Apricot-PBUF
+Specification, section 18.4). At the slow corner the partitions'
+registers are clocked at 347 to 463 ps, mean 402 ps, and the top's at 345
+to 415 ps, mean 383 ps (flat timing of ``pbuf_top_release12_2``). The
+top's clock skew is 90 ps at the slow corner. The top's scan chains hold
+982 to 983 flops, so one load of the slice takes 983 shift cycles, and
+the shift simulation flushed all 40 chains in 1,239 cycles.
+
+The slow slice view of release 1.2 gives a ``clk`` clock tree minimum of
+271.0 and 280.4 ps (rise, fall) and a maximum of 190.6 and 205.5 ps, so
+its maximum lies below its minimum; the fast view gives 175.8 and 183.0
+ps against 139.6 and 153.9 ps. Neither matches the register arrivals of
+flat timing above. The cause was not investigated. Chip timing must take
+the slice's ``clk`` latency from the register arrivals above or from the
+sign-off latency (383 ps at the slow corner), not from these views'
+clock tree paths. The ``pclk`` paths are 108.6 to 129.4 ps (rise) at the
+slow corner.
