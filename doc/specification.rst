@@ -2173,10 +2173,15 @@ ECO routing                      The router's internal cause of DRT-1231 on some
                                  attempt (runs/pbuf_top_eco_3.rst). The router changed 368 kept nets
                                  in repairing loaded wires; they are counted by length, not compared
                                  shape by shape.
-Top hold margin                  Hold is met by 3.7 ps at the fast corner (3.7 ps flat), on
-                                 ``release_1_0``. The route took 1.3 ps of the ECO's 5 ps margin;
-                                 the clock-arrival causes of runs/pbuf_top_eco_2.rst, section 3,
-                                 were not removed.
+Top hold margin                  Hold is met by 5.9 ps at the fast corner (5.9 ps flat) on release
+                                 1.2's top (``pbuf_top_release12_2``), and was met by 3.7 ps on
+                                 ``release_1_0``, where the route took 1.3 ps of the ECO's 5 ps
+                                 margin. The clock-arrival causes of runs/pbuf_top_eco_2.rst,
+                                 section 3, were not removed.
+Partition clock feed             The tree hangs each partition's clock buffer on a register-tree net
+                                 chosen by an estimate of 0.1 ps/um, which was far short on release
+                                 1.2's top (section 18.4); a second ECO round mended the slew that
+                                 followed. The estimate itself is unchanged.
 Spare cells                      The flow places no spare cells in the top region. Every later change
                                  of the logic, releases 1.1 and 1.2 included, therefore needs new base
                                  layers (a change of the cell layers, not metal only).
