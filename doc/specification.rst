@@ -2196,6 +2196,8 @@ Row rate bench input             The input of run ``row_rate``'s first phase (fo
                                  ordered by row, fails on release 1.1.
 Fallback pages                   No run checks which page the longest-queue fallback hands out.
                                  ``near_empty`` checks the fallback to the other row once.
+Free-list mutant 102             Survives release 1.2's bench; no run fills one queue's combining
+                                 register to eight pages (section 18.3).
 ================================ ====================================================================
 
 17 Release 1.1
@@ -2474,6 +2476,28 @@ The bench keeps twelve runs, so the new runs follow ``five``, ``near_empty``
 and ``short`` in the same simulation, after a new reset. ``near_empty``
 expects the page order of section 2.1.
 
+The sign-off runs of ``signoff/pbuf_top_release12.toml`` drew the same
+number of mutants as release 1.0's. With the extra benches they caught 29
+of 30 and 17 of 20 (run record pbuf_top_release12_2), and at the release,
+with the design-file benches alone, 28 of 30 and 17 of 20 (release_1_2),
+with line and branch coverage of 100% and 98.9%, and 99.6% and 98.5% at
+the release. The survivors are mutants 30, 94 and 98 of section 16.3,
+mutant 23 at the release (caught by the fault bench outside it), and one
+new survivor in the changed free-list queue, given in the following table.
+
+========= ======= ======================================= ========================================
+Level     Mutant  Change                                  Reason, not proven
+========= ======= ======================================= ========================================
+top       102     In queue 7, tail slot 6's load enable   Without a push the slot at the write
+          control ``first_here`` ignores whether a page   pointer holds no page that is handed out,
+                  is pushed                               and the next push loads it again, unless
+                                                          the ring holds eight pages; whether any
+                                                          run reaches eight was not measured
+========= ======= ======================================= ========================================
+
+No run was added for mutant 102 in this release; a run that fills one
+queue's combining register to eight pages would test it.
+
 18.4 Implementation results
 ---------------------------
 
@@ -2490,8 +2514,8 @@ to 329 ps of slew against the limit of 320. With the feed buffer the four
 partitions' clock pins arrive within 68 ps of each other at the slow
 corner, against 104 ps before, and every one arrives earlier, by 12 to 50
 ps. The results on the second round's database are given in the
-following table (run records pbuf_top_release12_1 and
-pbuf_top_release12_2).
+following table (run records pbuf_top_release12_2 and release_1_2, whose
+figures are equal).
 
 ================================ ====================== ======================
 Figure                           Release 1.1            Release 1.2

@@ -66,15 +66,16 @@ first round, with the first round's margins:
    [INFO FLW-0831] ECO route ended with 0 router markers and 0 unrouted nets in 42.4 minutes, 58 nets routed afresh
 
 The slew repair counts against its 20% margin (256 ps), so it found 71
-pins where sign-off had found three over 320 ps. The route took 1,404,
-then 473 and 0 violations in four iterations.
+pins where sign-off had found three over 320 ps. The route's four
+iterations left 1,404, 478, 473 and 0 violations.
 
 The first version of the edit named the new net as its cell, which a
 netlist can't hold: sign-off's netlist read stopped on it. The net was
 renamed ``u_bank01_clock`` in this round's routed database, the final
 report and GDS were made again, and the edit was corrected to name the net
-so. The release rebuild ran the corrected edit from the start. The
-database of this record has checksum eb6b07cf4fd0723a8a82.
+so. The database of this record has checksum eb6b07cf4fd0723a8a82. The
+release rebuild (runs/release_1_2.rst) ran the corrected edit from the
+first round's database and gave a database with the same checksum.
 
 3 Sign-off
 ----------
