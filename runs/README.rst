@@ -299,6 +299,14 @@ is after its repair stopped.
      - 0
      - 0
      - 8,172.2
+   * - `release_1_2`_
+     - clean ``make signoff`` of release 1.2, two release runs SIGNOFF PASS
+     - +10.7
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 8,172.2
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -330,3 +338,4 @@ is after its repair stopped.
 .. _release_1_1: release_1_1.rst
 .. _pbuf_top_release12_1: pbuf_top_release12_1.rst
 .. _pbuf_top_release12_2: pbuf_top_release12_2.rst
+.. _release_1_2: release_1_2.rst
