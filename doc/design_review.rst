@@ -118,11 +118,11 @@ The findings of the plan review are listed in the following table.
 |     |          |                                          |                                      | VSS. The top has no estimate   |
 |     |          |                                          |                                      | yet.                           |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
-| R10 | serious  | One group pauses and resumes, and        | The free list keeps four queues by   | Bench run ``short``            |
-|     |          | reclaim then returns pages 3, 7, 11 and  | P[1:0], and the writer takes each    | (single-cell packets with one  |
-|     |          | so on in a run. Single-cell packets on   | page from the queue that rotates     | group paused and resumed, read |
-|     |          | these pages put all cells and all reads  | cell 0 through the banks.            | rate and cell 0 per bank)      |
-|     |          | in bank 3, and the slice reads one cell  |                                      |                                |
+| R10 | serious  | One group pauses and resumes, and        | The free list keeps a queue for      | Bench run ``short``            |
+|     |          | reclaim then returns pages 3, 7, 11 and  | each value of P[2:0], and the        | (single-cell packets with one  |
+|     |          | so on in a run. Single-cell packets on   | writer takes each page with the      | group paused and resumed, read |
+|     |          | these pages put all cells and all reads  | P[1:0] that rotates cell 0 through   | rate and cell 0 per bank)      |
+|     |          | in bank 3, and the slice reads one cell  | the banks.                           |                                |
 |     |          | per cycle instead of three.              |                                      |                                |
 +-----+----------+------------------------------------------+--------------------------------------+--------------------------------+
 | R11 | serious  | Near full, a freeing read-modify-write   | The access that brings the sum to    | Murphi model                   |

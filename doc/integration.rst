@@ -461,9 +461,10 @@ manifest that names the release.
 
 The functional changes that a user sees are the following:
 
-- ``in_ready``, ``req_ready`` and ``span_ready`` rise from the 142nd
-  rising edge of ``clk`` at which ``rst_n`` is 1, against the 138th of
-  release 1.1, because the free list fills eight queues (section 4.2).
+- ``in_ready`` rises from the 142nd rising edge of ``clk`` at which
+  ``rst_n`` is 1, against the 138th of release 1.1, because the free list
+  fills eight queues (section 4.2). ``req_ready`` and ``span_ready`` are
+  unchanged.
 - Pages are handed out on alternating bank rows, and each free-list queue
   hands out freed pages in the order freed (Apricot-PBUF Interface
   Specification, section 4.2).
