@@ -15,8 +15,10 @@ include flow/slice.mk
 include flow/collar.mk
 include flow/refused.mk
 include flow/release12.mk
+include flow/release13.mk
 include tb/refused.mk
 include tb/release12.mk
+include tb/release13.mk
 include tb/tb.mk
 include flow/handoff.mk
 
@@ -34,14 +36,21 @@ help:
 	@echo "make release12-top     release 1.2's top, a new run of the top flow and two ECO rounds (flow/release12.mk)"
 	@echo "make release12-signoff sign-off of release 1.2's top; release12-checks the own checks on it"
 	@echo "make release12-short-skew  one-cell packets at skew 64 over twelve seeds"
+	@echo "make release13-bench   signoff lock, design and bench on release 1.3's patched top"
+	@echo "make release13-bench-tests  release 1.3's runs seen to fail on release 1.2's RTL"
+	@echo "make release13-top     release 1.3's top, a new run of the top flow and two ECO rounds (flow/release13.mk)"
+	@echo "make release13-signoff sign-off of release 1.3's top; release13-checks the own checks on it"
+	@echo "make release13-short-skew  one-cell packets at skew 64 over 40 seeds, held to their floor"
+	@echo "make release13-rate-sweep  five_skew over packet lengths, skews, seeds and page orders"
 	@echo "make mutants      signoff mutants at both levels"
 	@echo "make model        Murphi models of the page lifecycle and reclaim pipeline (outside CI)"
 	@echo "make bank-place   pbuf_bank through detailed placement (flow/flow.mk)"
 	@echo "make top-place    pbuf_top through detailed placement (flow/top.mk)"
 	@echo "make top-check    placed pbuf_top held to its floorplan and scan targets"
-	@echo "make pictures     routed layout pictures of both levels of release 1.0; pictures-release12 of release 1.2's top"
-	@echo "make signoff      release 1.2 from one checkout: partition, new top, sign-off of both, own checks"
+	@echo "make pictures     routed layout pictures of both levels of release 1.0; pictures-release12 and -release13 of the later tops"
+	@echo "make signoff      release 1.3 from one checkout: partition, new top, sign-off of both, own checks"
 	@echo "make handoff-release12 release 1.2's hand-off in build/handoff_1_2"
+	@echo "make handoff-release13 release 1.3's hand-off in build/handoff_1_3"
 	@echo "make refused-eco  release 1.1's ECO on the released top (flow/refused.mk; outside the build)"
 	@echo "make refused-checks  the own checks on the ECO's netlists and sign-off folder"
 	@echo "make handoff-refused release 1.1's hand-off in build/handoff_1_1"
@@ -113,7 +122,7 @@ pictures: $(BANK_GDS) $(TOP_ECO_GDS)
 # Sign-off
 # ====================================================================
 
-# Release 1.2 to GDS, then the command on each level and the project's
+# Release 1.3 to GDS, then the command on each level and the project's
 # own checks on the routed top. The partition's own run goes beside the
 # top's flow, and the top's run waits for both, because its levels check
 # reads the partition's report. A failed stage does not stop the later
@@ -138,8 +147,8 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(STAGE_LOG)
 	-$(STAGE) bank_flow $(MAKE) -j1 bank-abstract
 	-$(MAKE) -j 2 signoff-beside
-	-$(STAGE) signoff_top $(MAKE) -j1 release12-signoff
-	-$(STAGE) checks $(MAKE) -j1 release12-checks
+	-$(STAGE) signoff_top $(MAKE) -j1 release13-signoff
+	-$(STAGE) checks $(MAKE) -j1 release13-checks
 	$(PYTHON) flow/scripts/stage_times.py $(STAGE_LOG) --expect $(STAGE_NAMES)
 
 signoff-beside: signoff-bank signoff-top-flow
@@ -149,9 +158,9 @@ signoff-bank:
 	  --out $(SIGNOFF_OUT)/pbuf_bank
 
 signoff-top-flow:
-	-$(STAGE) top_flow $(MAKE) -j1 release12-top-final
-	-$(STAGE) top_eco $(MAKE) -j1 release12-top-eco
-	$(STAGE) top_eco2 $(MAKE) -j1 release12-top
+	-$(STAGE) top_flow $(MAKE) -j1 release13-top-final
+	-$(STAGE) top_eco $(MAKE) -j1 release13-top-eco
+	$(STAGE) top_eco2 $(MAKE) -j1 release13-top
 
 # ---- DRC coverage ----------------------------------------------------
 # The drc check reads a fifth of each die's windows, drawn by its seed.
@@ -166,12 +175,12 @@ drc-coverage:
 	for seed in $(DRC_SEEDS); do \
 	  $(SIGNOFF) run signoff/pbuf_bank.toml --only drc --seed $$seed -j $(SIGNOFF_BANK_J) \
 	    --out $(SIGNOFF_OUT)/pbuf_bank.drc_seed$$seed || exit 1; \
-	  $(SIGNOFF) run signoff/pbuf_top_release12.toml --only drc --seed $$seed -j $(SIGNOFF_TOP_J) \
-	    --out $(SIGNOFF_OUT)/pbuf_top_release12.drc_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/pbuf_top_release13.toml --only drc --seed $$seed -j $(SIGNOFF_TOP_J) \
+	    --out $(SIGNOFF_OUT)/pbuf_top_release13.drc_seed$$seed || exit 1; \
 	done
 	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_bank/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_bank.drc_seed$(seed)/drc)
-	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_top_release12/drc \
-	  $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_top_release12.drc_seed$(seed)/drc)
+	$(DRC_WINDOWS) $(SIGNOFF_OUT)/pbuf_top_release13/drc \
+	  $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/pbuf_top_release13.drc_seed$(seed)/drc)
 
 drc-windows-tests:
 	@mkdir -p build/drc_cases/empty
@@ -213,5 +222,6 @@ eco-attempts-tests:
 test: ci
 
 # The scan and reset checks read the placed partition that bank-check makes.
-ci: model-test bench refused-bench refused-extra-bench refused-extra-bench-tests release12-bench release12-bench-tests coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
+ci: model-test bench refused-bench refused-extra-bench refused-extra-bench-tests release12-bench release12-bench-tests \
+    release13-bench release13-bench-tests coverage mutants bank-gp bank-check flow-check-tests stage-times-tests eco-attempts-tests drc-windows-tests early \
     chain-report scan-sim xcheck scan-check-tests slice-check-tests
