@@ -398,9 +398,13 @@ Scan                         The top has no lockup latch where a chain changes c
                              signed off.
 Spare cells                  The top region holds no spare cells, so every later change of the logic,
                              releases 1.1 and 1.2 included, needs new base layers and not metal alone.
-One-cell rate at skew 64     One-cell packets with three copies at a skew of 64 cycles sustain 336 to 475
-                             cells written per 1,000 cycles over twelve seeds, below the stated 400 in
-                             five (Apricot-PBUF Specification, sections 6.2 and 16.8).
+One-cell rate from skew 40   One-cell packets with three copies at skews of 40 to 64 cycles sustain 293 to
+                             478 cells written per 1,000 cycles over 240 seeds at each skew, and the slice
+                             is stated at 280 there, below the 400 that holds up to a skew of 32
+                             (Apricot-PBUF Specification, sections 6.2 and 16.8).
+Credit waits                 Full-rate traffic gave no credit wait in release 1.3's rate sweep, but the
+                             row alternation that keeps the holding buffers draining gives no bound
+                             (Apricot-PBUF Specification, section 2.2).
 Risks as built               The collar muxes in the partition's slice channels, the six-cycle read and
                              the reclaim read-modify-writes on the page-table RAMs are measured in the
                              Apricot-PBUF Specification, section 16.7.

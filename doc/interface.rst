@@ -184,15 +184,17 @@ packet's SOP cell has P[1:0] equal to (b + 1) mod 4, where b is the bank of
 the previous cell written, and each further page has P[1:0] of the page
 before it and is taken when the fourth cell of that page is written. Either
 way, cell 0 of the new page lands in the bank after the previous cell. Each
-page takes the row that the page taken before it does not use. When the
-queue so chosen is empty, the longest queue is used, and the lower queue
+page takes the row opposite to that of the last cell written in the bank
+that takes its cell 0, so the writes of each bank alternate rows. When the
+queue so chosen is empty, the other row with the same P[1:0] is used, and
+when that queue is empty too, the longest queue, with the lower queue
 number on a tie. The longest queue is chosen from the queue lengths before
 the previous cycle's pops and pushes. Cells of a packet with ``in_copies``
 equal to 0 do not change b.
 
-After a core reset b is 3 and the row of the page before counts as 1, so the
-first page is page 0, and queue q hands out q, q + 8, q + 16 and so on until
-freed pages join it. Freed pages join the tail of the queue given by their
+After a core reset b is 3 and the last row of every bank counts as 1, so
+the first page is page 0, one-cell packets take pages 0, 1, 2 and so on,
+and queue q hands out q, q + 8, q + 16 and so on until freed pages join it. Freed pages join the tail of the queue given by their
 P[2:0] and are handed out in the order in which they were freed.
 
 4.3 Page records

@@ -7,7 +7,7 @@
 # testbench, built on the RTL of release 1.2, must fail each run that
 # checks a release 1.3 mend.
 
-.PHONY: release13-bench-tests release13-short-skew release13-rate-sweep
+.PHONY: release13-bench-tests release13-short-skew release13-rate-sweep release13-short-sweep
 
 RELEASE13_OLD_WORK := $(PBUF_ROOT)/build/eco/release_1_3/old_rtl_bench
 
@@ -64,3 +64,22 @@ release13-rate-sweep: $(RELEASE13_RTL) $(RELEASE13_TB)
 	  | sort -k1,1 -k2,2V -k3,3n -k4,4n > $(RELEASE13_SWEEP_WORK)/table.txt
 	@awk '{print $$5}' $(RELEASE13_SWEEP_WORK)/table.txt | sort | uniq -c
 	@! grep -v ' pass ' $(RELEASE13_SWEEP_WORK)/table.txt
+
+# ---- One-cell sweep -----------------------------------------------------
+# short_skew at skews of 0 to 64 in steps of 8, over seeds 1 to 40 up to a
+# skew of 32 and over seeds 1 to 240 above, where the rate falls below 400.
+# The summary gives each skew's runs, range and runs below 400, and the
+# target fails on any run that does not pass its floor.
+RELEASE13_SHORT_WORK := $(PBUF_ROOT)/build/eco/release_1_3/short_sweep
+
+release13-short-sweep: $(RELEASE13_RTL) $(RELEASE13_TB)
+	$(call release_bench_build,$(RELEASE13_RTL_FILES),$(RELEASE13_SHORT_WORK),$(RELEASE13_SRC))
+	@cd $(PBUF_ROOT) && { for skew in 0 8 16 24 32; do for seed in $$(seq 1 40); do echo "$$skew $$seed"; done; done; \
+	  for skew in 40 48 56 64; do for seed in $$(seq 1 240); do echo "$$skew $$seed"; done; done; } | \
+	  xargs -P $(RELEASE13_SWEEP_JOBS) -L1 bash tb/scripts/short_run.sh $(RELEASE13_SHORT_WORK) \
+	  | sort -k1,1n -k2,2n > $(RELEASE13_SHORT_WORK)/table.txt
+	@awk '{ n[$$1]++; if (!($$1 in low) || $$4 < low[$$1]) low[$$1] = $$4; if ($$4 > high[$$1]) high[$$1] = $$4; \
+	  if ($$4 < 400) below[$$1]++ } END { for (skew in n) printf "skew %d: %d runs, %d to %d written, %d below 400\n", \
+	  skew, n[skew], low[skew], high[skew], below[skew] }' $(RELEASE13_SHORT_WORK)/table.txt | sort -k2,2n \
+	  | tee $(RELEASE13_SHORT_WORK)/summary.txt
+	@! grep -v ' pass ' $(RELEASE13_SHORT_WORK)/table.txt
