@@ -40,7 +40,7 @@ release13-short-skew: $(RELEASE13_RTL) $(RELEASE13_TB)
 	  > $(RELEASE13_SKEW_WORK)/floor_skew_4096.log 2>&1; \
 	  if grep -qx 'BENCH PASS' $(RELEASE13_SKEW_WORK)/floor_skew_4096.log; then \
 	    echo "FAIL short_skew floor: passed at skew 4096"; exit 1; fi; \
-	  line=$$(grep -m1 -F 'per 1,000 cycles' $(RELEASE13_SKEW_WORK)/floor_skew_4096.log | grep -F below) || \
+	  line=$$(grep -F 'below 280 per 1,000 cycles' $(RELEASE13_SKEW_WORK)/floor_skew_4096.log | head -1) && [ -n "$$line" ] || \
 	    { echo "FAIL short_skew floor: failed at skew 4096 without its floor message"; exit 1; }; \
 	  echo "ok   short_skew floor at skew 4096: $${line#*: }"
 
