@@ -633,8 +633,9 @@ cycle 3,000 (section 19.3). Below 400 fell 11 of the 240 runs at skew 40
 and 73 of the 240 at skew 64, the worst skew. The sign-off bench runs
 ``short_skew`` at skew 64 after ``short`` and holds it to 280.
 ``make release13-short-skew`` holds seeds 1 to 40 at skew 64 to the same
-floor, and then runs a skew of 4,096 cycles, far outside the specified
-range, where the floor fails the run.
+floor, where they wrote 316 to 477 cells per 1,000 cycles, and then runs a
+skew of 4,096 cycles, far outside the specified range, where 138 cells are
+written per 1,000 cycles and the floor fails the run.
 
 The rate for packets of 4 to 16 cells is the figure of the bench run
 ``workload`` in section 14. Three-cell packets reach 1,000 cells per 1,000
