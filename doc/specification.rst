@@ -1544,8 +1544,9 @@ FIGURE line                  Run          Limit          Measured Measured quant
 ============================ ============ ============== ======== ========================================================
 
 The stated rates of section 6.2 for single-cell packets are checked by the
-bench run ``short``, and the full rate for five-cell packets at the largest
-specified skew by the bench run ``five``.
+bench runs ``short`` and ``short_skew``, and the full rate for five-cell
+packets at the largest specified skew by the bench runs ``five`` and
+``five_skew``.
 
 15 Model Checking
 =================
