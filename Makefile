@@ -38,7 +38,7 @@ help:
 	@echo "make release12-short-skew  one-cell packets at skew 64 over twelve seeds"
 	@echo "make release13-bench   signoff lock, design and bench on release 1.3's patched top"
 	@echo "make release13-bench-tests  release 1.3's runs seen to fail on release 1.2's RTL"
-	@echo "make release13-top     release 1.3's top, a new run of the top flow and two ECO rounds (flow/release13.mk)"
+	@echo "make release13-top     release 1.3's top, a new run of the top flow and one ECO round (flow/release13.mk)"
 	@echo "make release13-signoff sign-off of release 1.3's top; release13-checks the own checks on it"
 	@echo "make release13-short-skew  one-cell packets at skew 64 over 40 seeds, held to their floor"
 	@echo "make release13-rate-sweep  five_skew over packet lengths, skews, seeds and page orders"
@@ -139,7 +139,7 @@ SIGNOFF_TOP_J  := 12
 SIGNOFF_RUN_FLAGS ?=
 STAGE_LOG      := $(SIGNOFF_OUT)/stage_times.tsv
 STAGE           = bash flow/scripts/stage_time.sh $(STAGE_LOG)
-STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco top_eco2 signoff_top checks
+STAGE_NAMES    := bank_flow signoff_bank top_flow top_eco signoff_top checks
 
 .PHONY: signoff-beside signoff-bank signoff-top-flow stage-times-tests eco-attempts-tests
 
@@ -159,8 +159,7 @@ signoff-bank:
 
 signoff-top-flow:
 	-$(STAGE) top_flow $(MAKE) -j1 release13-top-final
-	-$(STAGE) top_eco $(MAKE) -j1 release13-top-eco
-	$(STAGE) top_eco2 $(MAKE) -j1 release13-top
+	$(STAGE) top_eco $(MAKE) -j1 release13-top
 
 # ---- DRC coverage ----------------------------------------------------
 # The drc check reads a fifth of each die's windows, drawn by its seed.

@@ -40,16 +40,17 @@ RELEASE13_RTL_FILES = $(patsubst $(RELEASE12_SRC)/%,$(RELEASE13_SRC)/%,$(RELEASE
 
 # The release 1.0 top flow, settings and views, run in a work folder and
 # with stamps of its own on the patched RTL, to the ECO's final database.
-# A second ECO round gives the far pair of partition clock buffers a feed
-# buffer of its own (flow/scripts/eco_partition_clock.tcl).
+# Release 1.2's second round is not run: its feed buffer serves two
+# partition clock buffers on one far net, and this tree hangs them on
+# separate nets, whose slews the first round's report finds within the
+# limit.
 RELEASE13_TOP_RUN     := pbuf_top_release13
 RELEASE13_TOP_WORK    := $(PBUF_ROOT)/build/flow/$(RELEASE13_TOP_RUN)
 RELEASE13_TOP_RESULTS := $(RELEASE13_TOP_WORK)/results/asap7/pbuf_top
 RELEASE13_TOP_MAKE     = $(MAKE) TOP_RUN=$(RELEASE13_TOP_RUN) TOP_STAMP=release13_top \
-                         TOP_RTL='$(RELEASE13_RTL_FILES)' TOP_ARGS="VERILOG_FILES='$(RELEASE13_RTL_FILES)'" \
-                         TOP_ECO2_EDIT=$(PBUF_FLOW)/scripts/eco_partition_clock.tcl
+                         TOP_RTL='$(RELEASE13_RTL_FILES)' TOP_ARGS="VERILOG_FILES='$(RELEASE13_RTL_FILES)'"
 
-.PHONY: release13-top-place release13-top-final release13-top-eco release13-top release13-top-check
+.PHONY: release13-top-place release13-top-final release13-top release13-top-check
 
 release13-top-place: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-place
@@ -57,11 +58,8 @@ release13-top-place: $(RELEASE13_RTL)
 release13-top-final: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-final
 
-release13-top-eco: $(RELEASE13_RTL)
-	$(RELEASE13_TOP_MAKE) top-eco
-
 release13-top: $(RELEASE13_RTL)
-	$(RELEASE13_TOP_MAKE) top-eco2
+	$(RELEASE13_TOP_MAKE) top-eco
 
 release13-top-check: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-check
@@ -70,7 +68,7 @@ release13-top-check: $(RELEASE13_RTL)
 # Sign-off and own checks
 # ====================================================================
 
-RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco2
+RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco
 RELEASE13_REPORTS := $(RELEASE13_TOP_WORK)/reports/asap7/pbuf_top/base
 RELEASE13_SIGNOFF := $(PBUF_ROOT)/build/signoff/pbuf_top_release13
 RELEASE13_CHECKS  := $(PBUF_ROOT)/build/release13_checks
@@ -93,10 +91,10 @@ release13-checks:
 	$(call release_checks,$(RELEASE13_RESULTS),$(RELEASE13_REPORTS),$(RELEASE13_SIGNOFF),$(RELEASE13_CHECKS),$(PBUF_ROOT)/signoff/designs/pbuf_top_release13.json)
 
 # ---- Hand-off of release 1.3 ----------------------------------------
-# The partition's files are release 1.0's; the top's are the second ECO
+# The partition's files are release 1.0's; the top's are the ECO
 # round's, with its sign-off run and own checks, whose scan folder holds
 # the chain reports of both levels.
-RELEASE13_HANDOFF := $(PBUF_ROOT)/build/handoff_1_2
+RELEASE13_HANDOFF := $(PBUF_ROOT)/build/handoff_1_3
 
 .PHONY: handoff-release13
 
