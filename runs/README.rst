@@ -307,6 +307,14 @@ is after its repair stopped.
      - 0
      - 0
      - 8,172.2
+   * - `pbuf_top_release13_1`_
+     - release 1.3 top, new run to its final report; ECO round not finished
+     - +5.6
+     - 0.0
+     - -2.3
+     - 0
+     - n/a
+     - 8,175.4
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -339,3 +347,4 @@ is after its repair stopped.
 .. _pbuf_top_release12_1: pbuf_top_release12_1.rst
 .. _pbuf_top_release12_2: pbuf_top_release12_2.rst
 .. _release_1_2: release_1_2.rst
+.. _pbuf_top_release13_1: pbuf_top_release13_1.rst

@@ -42,6 +42,23 @@ table.
 Status
 ------
 
+Release 1.3 is not finished and not signed off. It changes the writer's
+page choice so that every bank alternates the rows of its writes, which
+mends the credit waits of five-cell packets at full rate (the
+specification's section 19), and it lists the one-cell rate of 400 cells
+per 1,000 cycles as met up to a skew of 32 cycles, with 280 stated from 40
+to 64 (section 6.2). Its RTL and testbench changes are patches in
+`eco/release_1_3/` on release 1.2's patched copy, with the sign-off
+configuration `signoff/pbuf_top_release13.toml`. Its sign-off bench passes
+(`make release13-bench`), its new runs fail on release 1.2's RTL (`make
+release13-bench-tests`), and its rate runs are recorded in
+`runs/release13_rates.rst`: 1,920 full-rate windows of 20,000 cells with
+no cell lost, and one-cell rates of 293 to 478 per 1,000 cycles from a
+skew of 40. Its top was laid out anew to a routed database with 0 router
+violations, and its ECO round was still routing when this commit was made
+(`runs/pbuf_top_release13_1.rst`). The top therefore has no sign-off run
+and no own checks yet, and the table below is release 1.2's.
+
 Release 1.2 is commit ef8c83f and is signed off. One `make signoff
 SIGNOFF_RUN_FLAGS=--release` of that commit from a clean clone into an
 empty build folder (record `runs/release_1_2.rst`, made in two parts from
@@ -147,13 +164,14 @@ It runs the Python model tests, `signoff run --only lock,design,bench`,
 release 1.1's benches on the patched copy of the sources
 (`refused-bench`, `refused-extra-bench` and its bad inputs), release 1.2's
 bench and its runs on release 1.1's RTL (`release12-bench`,
-`release12-bench-tests`), coverage and
+`release12-bench-tests`), release 1.3's bench and its runs on release
+1.2's RTL (`release13-bench`, `release13-bench-tests`), coverage and
 mutants at both levels, the partition flow through placement
 with its checks (each of which is seen to fail on a bad input in
 `tests/cases/`), and `signoff run --early` on both levels. Other targets are
-listed by `make help`. `make signoff` rebuilds release 1.2 from one
-checkout: the partition to GDS, release 1.2's top through its flow and
-both ECO rounds, `signoff` on `pbuf_bank` and `pbuf_top_release12`, then
+listed by `make help`. `make signoff` builds release 1.3 from one
+checkout: the partition to GDS, release 1.3's top through its flow and
+one ECO round, `signoff` on `pbuf_bank` and `pbuf_top_release13`, then
 the project's own checks on the routed top (the placed top's floorplan
 check, chain reports of both levels, the scan shift simulation of the
 routed netlists, flat timing and its bad inputs, the slice checks, the
@@ -162,14 +180,21 @@ each stage's wall time. `make signoff SIGNOFF_RUN_FLAGS=--release` makes
 both sign-off runs release runs. `make handoff-release12` collects the
 views and reports of release 1.2 that chip integration receives
 (`build/handoff_1_2`), with the top's views written from the second ECO
-round's database. The targets of releases 1.0 and 1.1 (`make handoff`,
-`make pictures`, and release 1.1's ECO in `flow/refused.mk`) are outside
-the build and CI. Run alone, `make mbist-faults` (MBIST with planted macro
+round's database, and `make handoff-release13` those of release 1.3
+(`build/handoff_1_3`). The targets of releases 1.0 and 1.1 (`make handoff`,
+`make pictures`, and release 1.1's ECO in `flow/refused.mk`) and release
+1.2's top flow, ECO rounds and checks (`release12-top`,
+`release12-signoff`, `release12-checks` and `handoff-release12`, with
+`flow/scripts/eco_partition_clock.tcl`) are outside the build and CI and
+run as at commit ef8c83f, whose `make signoff` rebuilds release 1.2. Run alone, `make mbist-faults` (MBIST with planted macro
 faults on the RTL and the final netlists) and `make collar-check` (both
 final netlists held to the collar structure) read release 1.0's top;
-`make release12-checks` runs them on release 1.2's. `make drc-coverage`
-runs the drc check alone on the partition and release 1.2's top with
-further seeds.
+`make release12-checks` and `make release13-checks` run them on the later
+tops. `make drc-coverage` runs the drc check alone on the partition and
+release 1.3's top with further seeds. `make release13-rate-sweep`,
+`make release13-short-sweep` and `make release13-short-skew` (the rate
+runs of the specification's sections 6.2 and 19.3, 10 to 20 minutes each
+on eight jobs) run outside CI.
 `make refused-eco-tests` (the cone comparison on its bad inputs, about
 35 minutes with the patched synthesis) and `--early` on the patched top
 run outside CI, to keep CI near 30 minutes.
