@@ -308,13 +308,13 @@ is after its repair stopped.
      - 0
      - 8,172.2
    * - `pbuf_top_release13_1`_
-     - release 1.3 top, new run to its final report; ECO round not finished
-     - +5.6
+     - release 1.3 top, new run and one ECO round, SIGNOFF FAIL on one slew miss
+     - +9.1
      - 0.0
-     - -2.3
+     - +5.3
      - 0
-     - n/a
-     - 8,175.4
+     - 0
+     - 8,049.9
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst

@@ -85,14 +85,91 @@ that the edit had not touched:
    [ERROR DRT-1231] Pin u_apb.u_regs.dropped\[2\]$_DFFE_PP_/SE does not have access point
 
 Each attempt routes the named pin's net afresh in the next, as
-``flow/scripts/eco_route_attempts.sh`` does. The fourth and last attempt
-passed its second iteration at 821 violations and was routing when this
-record was written, about 25 minutes per attempt having gone to the first
-two iterations.
+``flow/scripts/eco_route_attempts.sh`` does. The fourth and last attempt,
+with six stop pins, routed clean:
 
-4 Not done
+.. code-block:: text
+
+   [INFO FLW-0830] ECO routes 327 nets afresh (131 kept nets across the 97 changed cells, 6 nets of 6 stop pins) and keeps the wires of 58988 nets
+   [INFO DRT-0199]   Number of violations = 3804.
+   [INFO DRT-0199]   Number of violations = 835.
+   [INFO DRT-0199]   Number of violations = 821.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0834] ECO route changed the wires of 512 of 58988 kept nets
+   [INFO FLW-0831] ECO route ended with 0 router markers and 0 unrouted nets in 36.0 minutes, 327 nets routed afresh
+
+The first two iterations took about 25 minutes in each attempt, so the
+round took about 2.3 hours in all. The round's final report gives setup
+met by 9.1 ps, hold met by 3.7 ps, 62,336 standard cells of 8,180.0 um2,
+and one slew miss:
+
+.. code-block:: text
+
+   wire20318/Y                           320.00  325.73   -5.73 (VIOLATED)
+
+4 Sign-off
 ----------
 
-The ECO round's route had not ended, so the top has no final database,
-no sign-off run, no own checks and no picture yet. The three stop pins
-are not yet added to ``flow/pbuf_top/eco_stop_pins.txt``.
+``make release13-signoff SIGNOFF_RUN_FLAGS=--record`` (development run,
+twelve threads) failed on that pin alone:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 122 s
+           fail slew/func/SS: 1 pins over; worst wire20318/Y 0.3257 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst wire20318/Y 0.3257 ns (at most 0.32)
+           fail slew/mbist/SS: 1 pins over; worst wire20318/Y 0.3257 ns (at most 0.32)
+
+Every other check passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pbuf_top_release13 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run's figures against release 1.2's (runs/pbuf_top_release12_2.rst)
+are given in the following table.
+
+=============================== ================== ==================
+Figure (sign-off)               Release 1.2        This run
+=============================== ================== ==================
+Setup slack, slow corner        +10.7 ps           +9.1 ps
+Hold slack, fast corner         +5.9 ps            +5.3 ps
+Worst slew, slow corner         292.1 ps           325.7 ps (FAIL)
+Clock latency, skew, slow       383 ps, 90 ps      394 ps, 78 ps
+Placed cells, cell area         59,661, 8,172.2    57,872, 8,049.9
+                                um2                um2
+Power, workload run             285.4 mW           285.3 mW
+Static IR drop, VDD             2.42%              2.42%
+Wire length                     714,294 um         709,381 um
+Coverage, lines and branches    100%, 98.9%        100%, 98.9%
+Mutants, all and control        29 of 30, 17 of 20 29 of 30, 17 of 20
+``REFUSED`` per 1,000 cycles    24                 33
+=============================== ================== ==================
+
+The mutant survivors are those of release 1.2, 30, 94, 98 and 102. By the
+design's own bench alone, coverage was 99.6% and 98.4% and the mutants 28
+of 30 and 17 of 20. The run was made with ``--record``, and its rows in
+runs/signoff.csv were not kept, because the run failed.
+
+``wire20318`` is a ``BUFx3_ASAP7_75t_L`` at (10.7, 165.5) um, near the
+writer at the west edge. It drives ``net20309``, bit 52 of the write data,
+to the ``wr_data[52]`` pins of all four partitions, one at each corner of
+the top region, so its net spans most of the die. It was not among the nine
+slew misses of the final report before the round. Why its slew rose to
+325.7 ps in the round was not investigated.
+
+5 Not done
+----------
+
+The slew miss is not mended, so the top is not signed off, and the own
+checks (``make release13-checks``), the hand-off and release 1.3's
+documents of results were not made. A mend that keeps the routing would
+swap the buffer to its SLVT twin of the same footprint, as a scripted
+stage on the round's database; that was not tried. The picture
+``doc/images/pbuf_top_release13_routed.png`` (``make
+pictures-release13``) shows the round's database. The three stop pins that
+the attempts learned are not yet added to
+``flow/pbuf_top/eco_stop_pins.txt``.

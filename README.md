@@ -54,10 +54,13 @@ configuration `signoff/pbuf_top_release13.toml`. Its sign-off bench passes
 release13-bench-tests`), and its rate runs are recorded in
 `runs/release13_rates.rst`: 1,920 full-rate windows of 20,000 cells with
 no cell lost, and one-cell rates of 293 to 478 per 1,000 cycles from a
-skew of 40. Its top was laid out anew to a routed database with 0 router
-violations, and its ECO round was still routing when this commit was made
-(`runs/pbuf_top_release13_1.rst`). The top therefore has no sign-off run
-and no own checks yet, and the table below is release 1.2's.
+skew of 40. Its top was laid out anew, and its one ECO round routed to 0
+router violations (`runs/pbuf_top_release13_1.rst`, picture
+`doc/images/pbuf_top_release13_routed.png`). Sign-off of
+`pbuf_top_release13` failed on one pin alone: `wire20318/Y`, a write-data
+buffer, reads 325.7 ps of slew against 320 ps at the slow corner, and
+every other check passed. The slew miss is not mended, the own checks were
+not run on this top, and the table below is release 1.2's.
 
 Release 1.2 is commit ef8c83f and is signed off. One `make signoff
 SIGNOFF_RUN_FLAGS=--release` of that commit from a clean clone into an
