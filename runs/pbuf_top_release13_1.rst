@@ -166,9 +166,14 @@ slew misses of the final report before the round. Why its slew rose to
 
 The slew miss is not mended, so the top is not signed off, and the own
 checks (``make release13-checks``), the hand-off and release 1.3's
-documents of results were not made. A mend that keeps the routing would
-swap the buffer to its SLVT twin of the same footprint, as a scripted
-stage on the round's database; that was not tried. The picture
+documents of results were not made. A mend that keeps the routing is to
+swap the buffer to its SLVT twin of the same footprint on the round's
+database. This was tried once by hand, on a copy in a scratch variant of
+the work folder: ``BUFx3_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_SL`` (both
+0.324 um wide) on the round's ``6_1_fill.odb``, and then the flow's own
+final report of that copy. That report gives setup +9.1 ps, hold +3.7
+ps and no slew miss, where it gave the 325.7 ps miss before the swap. It
+is not yet a scripted stage of the flow, and sign-off did not run on it. The picture
 ``doc/images/pbuf_top_release13_routed.png`` (``make
 pictures-release13``) shows the round's database. The three stop pins that
 the attempts learned are not yet added to
