@@ -3,7 +3,7 @@
 # Release 1.3 sources, top flow and checks
 # ----------------------------------------------------------------------
 
-# Included after flow/release13.mk. The patches in eco/release_1_3/ apply
+# Included after flow/release12.mk. The patches in eco/release_1_3/ apply
 # to release 1.2's patched copy, so rtl/ and tb/ keep release 1.0.
 
 .PHONY: release13-src
@@ -43,7 +43,8 @@ RELEASE13_RTL_FILES = $(patsubst $(RELEASE12_SRC)/%,$(RELEASE13_SRC)/%,$(RELEASE
 # Release 1.2's second round is not run: its feed buffer serves two
 # partition clock buffers on one far net, and this tree hangs them on
 # separate nets, whose slews the first round's report finds within the
-# limit.
+# limit. One write-data buffer that the round added came out of its route
+# over the slew limit; the round ends with the Vt swap of top-eco-vt.
 RELEASE13_TOP_RUN     := pbuf_top_release13
 RELEASE13_TOP_WORK    := $(PBUF_ROOT)/build/flow/$(RELEASE13_TOP_RUN)
 RELEASE13_TOP_RESULTS := $(RELEASE13_TOP_WORK)/results/asap7/pbuf_top
@@ -59,7 +60,7 @@ release13-top-final: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-final
 
 release13-top: $(RELEASE13_RTL)
-	$(RELEASE13_TOP_MAKE) top-eco
+	$(RELEASE13_TOP_MAKE) top-eco-vt
 
 release13-top-check: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-check
@@ -68,7 +69,7 @@ release13-top-check: $(RELEASE13_RTL)
 # Sign-off and own checks
 # ====================================================================
 
-RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco
+RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco_vt
 RELEASE13_REPORTS := $(RELEASE13_TOP_WORK)/reports/asap7/pbuf_top/base
 RELEASE13_SIGNOFF := $(PBUF_ROOT)/build/signoff/pbuf_top_release13
 RELEASE13_CHECKS  := $(PBUF_ROOT)/build/release13_checks
@@ -92,7 +93,7 @@ release13-checks:
 
 # ---- Hand-off of release 1.3 ----------------------------------------
 # The partition's files are release 1.0's; the top's are the ECO
-# round's, with its sign-off run and own checks, whose scan folder holds
+# round's after its Vt swap, with its sign-off run and own checks, whose scan folder holds
 # the chain reports of both levels.
 RELEASE13_HANDOFF := $(PBUF_ROOT)/build/handoff_1_3
 

@@ -11,7 +11,7 @@
 TOP_CORES       := 4
 TOP_ROUTE_CORES := 12
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 \
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 top-eco-vt \
         top-clock-report top-check top-check-tests top-report top-paths top-clean
 
 # ====================================================================
@@ -163,8 +163,9 @@ STAMP_top_eco    = $(PBUF_FLOW)/scripts/eco.tcl $(PBUF_FLOW)/scripts/eco_route.p
                    $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(PBUF_FLOW)/pbuf_top/eco.mk \
                    $(PBUF_FLOW)/pbuf_top/eco_stop_pins.txt
 # Route attempts at most: an attempt that stops with DRT-1231 names a pin
-# whose net the next attempt routes afresh.
-TOP_ECO_ATTEMPTS ?= 4
+# whose net the next attempt routes afresh. Release 1.3's round routed in
+# its fourth attempt.
+TOP_ECO_ATTEMPTS ?= 6
 
 # One ECO round: $(1) the flow variant, $(2) the results folder of the
 # routed database that it mends, $(3) further settings of eco.tcl.
@@ -198,8 +199,26 @@ $(TOP_ECO2_GDS): $(TOP_ECO_GDS) $(call stamp,$(TOP_STAMP)_eco2)
 	test -n "$(TOP_ECO2_EDIT)" || { echo "top-eco2: TOP_ECO2_EDIT names no edit"; exit 1; }
 	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),PBUF_ECO_EDIT_TCL=$(TOP_ECO2_EDIT))
 
+# A run may end with a Vt swap of the slew misses that its round left,
+# on the round's routed database: each driver over its limit takes the
+# same cell at the next faster Vt, whose footprint is the same, so no
+# wire is routed again (flow/scripts/eco_vt.tcl). The flow's final
+# report and GDS of the variant follow.
+TOP_ECO_VT_RESULTS := $(TOP_WORK)/results/asap7/pbuf_top/eco_vt
+TOP_ECO_VT_GDS     := $(TOP_ECO_VT_RESULTS)/6_final.gds
+STAMP_top_eco_vt    = $(STAMP_top_eco) $(PBUF_FLOW)/scripts/eco_vt.tcl
+
+top-eco-vt: $(TOP_ECO_VT_GDS)
+
+$(TOP_ECO_VT_GDS): $(TOP_ECO_GDS) $(call stamp,$(TOP_STAMP)_eco_vt)
+	rm -rf $(TOP_ECO_VT_RESULTS) $(TOP_WORK)/logs/asap7/pbuf_top/eco_vt
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_vt PBUF_ECO_SOURCE=$(TOP_ECO_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(TOP_ROUTE_CORES) do-6_final.sdc do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(TOP_ROUTE_CORES) do-gds
+
 ifneq ($(TOP_STAMP),top)
-$(foreach stage,sdc synth outline floorplan gp cts final eco eco2, \
+$(foreach stage,sdc synth outline floorplan gp cts final eco eco2 eco_vt, \
   $(eval STAMP_$(TOP_STAMP)_$(stage) = $$(STAMP_top_$(stage))))
 endif
 
