@@ -38,7 +38,7 @@ help:
 	@echo "make release12-short-skew  one-cell packets at skew 64 over twelve seeds"
 	@echo "make release13-bench   signoff lock, design and bench on release 1.3's patched top"
 	@echo "make release13-bench-tests  release 1.3's runs seen to fail on release 1.2's RTL"
-	@echo "make release13-top     release 1.3's top, a new run of the top flow and one ECO round (flow/release13.mk)"
+	@echo "make release13-top     release 1.3's top: a new run of the top flow, one ECO round, a Vt swap and the collar edit (flow/release13.mk)"
 	@echo "make release13-signoff sign-off of release 1.3's top; release13-checks the own checks on it"
 	@echo "make release13-short-skew  one-cell packets at skew 64 over 40 seeds, held to their floor"
 	@echo "make release13-rate-sweep  five_skew over packet lengths, skews, seeds and page orders"

@@ -43,8 +43,11 @@ RELEASE13_RTL_FILES = $(patsubst $(RELEASE12_SRC)/%,$(RELEASE13_SRC)/%,$(RELEASE
 # Release 1.2's second round is not run: its feed buffer serves two
 # partition clock buffers on one far net, and this tree hangs them on
 # separate nets, whose slews the first round's report finds within the
-# limit. One write-data buffer that the round added came out of its route
-# over the slew limit; the round ends with the Vt swap of top-eco-vt.
+# limit. One write-data buffer came out of the round's route over the
+# slew limit, and the Vt swap of top-eco-vt mends it. Last, an edit
+# (top-eco-edit, flow/scripts/eco_collar.tcl) maps the collar select of
+# the free-list register file's read address bit 6 as two NOR2 levels,
+# where synthesis had mapped three levels by the collar check's count.
 RELEASE13_TOP_RUN     := pbuf_top_release13
 RELEASE13_TOP_WORK    := $(PBUF_ROOT)/build/flow/$(RELEASE13_TOP_RUN)
 RELEASE13_TOP_RESULTS := $(RELEASE13_TOP_WORK)/results/asap7/pbuf_top
@@ -59,8 +62,11 @@ release13-top-place: $(RELEASE13_RTL)
 release13-top-final: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-final
 
+RELEASE13_TOP_EDIT = TOP_ECO_EDIT=$(PBUF_FLOW)/scripts/eco_collar.tcl TOP_ECO_EDIT_VARIANT=eco_collar \
+                     TOP_ECO_EDIT_STOP_PINS=$(PBUF_FLOW)/pbuf_top/eco_stop_pins_release13.txt
+
 release13-top: $(RELEASE13_RTL)
-	$(RELEASE13_TOP_MAKE) top-eco-vt
+	$(RELEASE13_TOP_MAKE) $(RELEASE13_TOP_EDIT) top-eco-edit
 
 release13-top-check: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-check
@@ -69,7 +75,7 @@ release13-top-check: $(RELEASE13_RTL)
 # Sign-off and own checks
 # ====================================================================
 
-RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco_vt
+RELEASE13_RESULTS := $(RELEASE13_TOP_RESULTS)/eco_collar
 RELEASE13_REPORTS := $(RELEASE13_TOP_WORK)/reports/asap7/pbuf_top/base
 RELEASE13_SIGNOFF := $(PBUF_ROOT)/build/signoff/pbuf_top_release13
 RELEASE13_CHECKS  := $(PBUF_ROOT)/build/release13_checks
@@ -92,9 +98,10 @@ release13-checks:
 	$(call release_checks,$(RELEASE13_RESULTS),$(RELEASE13_REPORTS),$(RELEASE13_SIGNOFF),$(RELEASE13_CHECKS),$(PBUF_ROOT)/signoff/designs/pbuf_top_release13.json)
 
 # ---- Hand-off of release 1.3 ----------------------------------------
-# The partition's files are release 1.0's; the top's are the ECO
-# round's after its Vt swap, with its sign-off run and own checks, whose scan folder holds
-# the chain reports of both levels.
+# The partition's files are release 1.0's; the top's are those of the
+# collar edit, after the ECO round and its Vt swap, with its sign-off run
+# and own checks, whose scan folder holds the chain reports of both
+# levels.
 RELEASE13_HANDOFF := $(PBUF_ROOT)/build/handoff_1_3
 
 .PHONY: handoff-release13

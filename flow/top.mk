@@ -11,7 +11,7 @@
 TOP_CORES       := 4
 TOP_ROUTE_CORES := 12
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 top-eco-vt \
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 top-eco-vt top-eco-edit \
         top-clock-report top-check top-check-tests top-report top-paths top-clean
 
 # ====================================================================
@@ -217,8 +217,34 @@ $(TOP_ECO_VT_GDS): $(TOP_ECO_GDS) $(call stamp,$(TOP_STAMP)_eco_vt)
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(TOP_ROUTE_CORES) do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(TOP_ROUTE_CORES) do-gds
 
+# A run may then edit the netlist on the Vt stage's database, with no
+# repair: TOP_ECO_EDIT names the edit's script, which writes the
+# variant's 6_0_eco.odb, guides and changed cells as eco.tcl does, and
+# eco_route.py routes it, taking its stop pins from TOP_ECO_EDIT_STOP_PINS
+# when that is set. The flow's final report and GDS follow.
+TOP_ECO_EDIT           ?=
+TOP_ECO_EDIT_VARIANT   ?= eco_edit
+TOP_ECO_EDIT_STOP_PINS ?=
+TOP_ECO_EDIT_RESULTS   := $(TOP_WORK)/results/asap7/pbuf_top/$(TOP_ECO_EDIT_VARIANT)
+TOP_ECO_EDIT_GDS       := $(TOP_ECO_EDIT_RESULTS)/6_final.gds
+STAMP_top_eco_edit      = $(STAMP_top_eco_vt) $(TOP_ECO_EDIT) $(TOP_ECO_EDIT_STOP_PINS)
+TOP_ECO_EDIT_ORFS       = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_EDIT_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES)
+
+top-eco-edit: $(TOP_ECO_EDIT_GDS)
+
+$(TOP_ECO_EDIT_GDS): $(TOP_ECO_VT_GDS) $(call stamp,$(TOP_STAMP)_eco_edit)
+	test -n "$(TOP_ECO_EDIT)" || { echo "top-eco-edit: TOP_ECO_EDIT names no edit"; exit 1; }
+	rm -rf $(TOP_ECO_EDIT_RESULTS) $(TOP_WORK)/logs/asap7/pbuf_top/$(TOP_ECO_EDIT_VARIANT)
+	$(TOP_ECO_EDIT_ORFS) run RUN_SCRIPT=$(TOP_ECO_EDIT) RUN_LOG_NAME_STEM=6_0_eco PBUF_ECO_SOURCE=$(TOP_ECO_VT_RESULTS)
+	bash $(PBUF_FLOW)/scripts/eco_route_attempts.sh $(TOP_ECO_EDIT_RESULTS) \
+	  $(TOP_WORK)/logs/asap7/pbuf_top/$(TOP_ECO_EDIT_VARIANT) $(TOP_ECO_ATTEMPTS) \
+	  $(TOP_ECO_EDIT_ORFS) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_route.py \
+	  $(if $(TOP_ECO_EDIT_STOP_PINS),PBUF_ECO_STOP_PINS=$(TOP_ECO_EDIT_STOP_PINS))
+	$(TOP_ECO_EDIT_ORFS) do-6_final.sdc do-6_report
+	$(TOP_ECO_EDIT_ORFS) do-gds
+
 ifneq ($(TOP_STAMP),top)
-$(foreach stage,sdc synth outline floorplan gp cts final eco eco2 eco_vt, \
+$(foreach stage,sdc synth outline floorplan gp cts final eco eco2 eco_vt eco_edit, \
   $(eval STAMP_$(TOP_STAMP)_$(stage) = $$(STAMP_top_$(stage))))
 endif
 

@@ -178,3 +178,7 @@ is not yet a scripted stage of the flow, and sign-off did not run on it. The pic
 pictures-release13``) shows the round's database. The three stop pins that
 the attempts learned are not yet added to
 ``flow/pbuf_top/eco_stop_pins.txt``.
+
+The Vt swap was then made a scripted stage, and the own checks, a netlist
+edit for the collar check and the sign-off that followed are in
+runs/pbuf_top_release13_2.rst.

@@ -78,16 +78,16 @@ pbuf_top_release13,bench_read_latency_cycles,6
 pbuf_top_release13,bench_reclaim_pages_per_kcycle,1693
 pbuf_top_release13,bench_refused_per_kcycle,33
 pbuf_top_release13,bench_write_cells_per_kcycle,1000
-pbuf_top_release13,cell_area_um2,8049.85
+pbuf_top_release13,cell_area_um2,8049.91
 pbuf_top_release13,core_area_um2,78251.2
 pbuf_top_release13,die_area_um2,78251.2
 pbuf_top_release13,excepted_endpoints,538
 pbuf_top_release13,exceptions,15
-pbuf_top_release13,hold_slack_ns,0.005331
+pbuf_top_release13,hold_slack_ns,0.005099
 pbuf_top_release13,max_delays_ns,1
 pbuf_top_release13,period_ns,1
-pbuf_top_release13,power_mw,285.255
-pbuf_top_release13,setup_slack_ns,0.009061
+pbuf_top_release13,power_mw,285.256
+pbuf_top_release13,setup_slack_ns,0.008996
 pbuf_top_release13,synth_cells,49403
 pbuf_top_release13,timed_endpoints,56415
-pbuf_top_release13,wire_length_um,709381
+pbuf_top_release13,wire_length_um,709361

@@ -11,11 +11,12 @@ patience = 4.0
 bank_views = "build/flow/pbuf_bank/abstract"
 
 # The patched RTL laid out by the release 1.0 top flow in a work folder of
-# its own, on the released partition, after one ECO round and its Vt swap.
+# its own, on the released partition, after one ECO round, its Vt swap and
+# the collar edit.
 [files]
 synth = "build/flow/pbuf_top_release13/results/asap7/pbuf_top/base/1_2_yosys.v"
-odb   = "build/flow/pbuf_top_release13/results/asap7/pbuf_top/eco_vt/6_final.odb"
-gds   = "build/flow/pbuf_top_release13/results/asap7/pbuf_top/eco_vt/6_final.gds"
+odb   = "build/flow/pbuf_top_release13/results/asap7/pbuf_top/eco_collar/6_final.odb"
+gds   = "build/flow/pbuf_top_release13/results/asap7/pbuf_top/eco_collar/6_final.gds"
 
 # ---- Clock-domain crossings ------------------------------------------
 

@@ -1,0 +1,93 @@
+pbuf_top_release13_2
+====================
+
+This record covers the last two stages of release 1.3's top, on the ECO
+round's routed database of runs/pbuf_top_release13_1.rst, with the
+sign-off and own checks on each: a Vt swap of the round's slew miss, and
+a netlist edit of one collar select that the collar check found over its
+limit. Both are development runs in the work folder
+``build/flow/pbuf_top_release13`` at twelve threads (``make
+release13-top``), each in a flow variant of its own.
+
+1 Vt swap
+---------
+
+flow/scripts/eco_vt.tcl (``make top-eco-vt``, variant ``eco_vt``) reads
+the round's final database with its extracted parasitics, as the round
+does, and swaps the driver of each pin over its slew limit to the same
+cell at the next faster Vt. The twin has the same footprint, so no cell
+moves and no wire changes. The stage stops on a miss whose driver has no
+such twin, and on any line of the slew report that it cannot read. With
+the flow's final report (2.3 minutes) and GDS, the stage took about four
+minutes:
+
+.. code-block:: text
+
+   wire20318/Y                           320.00  325.73   -5.73 (VIOLATED)
+   [INFO FLW-0821] eco_vt: wire20318 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL for wire20318/Y
+   eco_vt: after 1 swaps
+   worst slack max 9.1
+   worst slack min 5.3
+
+The flow's final report of the variant gives no slew miss.
+``make release13-signoff SIGNOFF_RUN_FLAGS=--record`` then gave SIGNOFF
+PASS, 29 checks passed, with setup +9.1 ps, hold +5.3 ps (fast) and the
+worst slew 317.7 ps at ``wire20320/Y`` (slow), every other figure as in
+runs/pbuf_top_release13_1.rst.
+
+2 Collar check
+--------------
+
+``make release13-checks`` on that database passed the placed top's
+floorplan check, the flat timing check's bad inputs, the chains of both
+levels (409 to 410 and 983 to 984 flops), the scan shift of all 40
+chains (1,240 cycles), flat timing (6 runs, 0 misses), the summed drop
+and the Vt mix, and then stopped on the collar check:
+
+.. code-block:: text
+
+   pbuf_top   u_free_list.u_mem.u_macro    fakeregfile_128x64     144    92      3    64        36      28      0  MISS
+   MISS pbuf_top u_free_list.u_mem.u_macro raddr_in[6]: 3 collar gates, over 2, through _61332_ (NOR2x1_ASAP7_75t_R), _85774_ (AOI21x1_ASAP7_75t_R)
+
+Synthesis had mapped the select of that pin as a NOR2 and an AOI21, with
+the select s (``net12808``) on both:
+
+.. code-block:: text
+
+   _61332_  NOR2x1   A = s, B = f (_24694_)                Y = n (_24704_), which also feeds four OA211s
+   _85774_  AOI21x1  A1 = s, A2 = t (net16821), B = n      Y = raddr[6], through hold16831 to the macro
+
+With s at 0 the AOI21 passes n, and the check counts it as two gate
+levels by its Liberty function, ``(!A1 * !B) + (!A2 * !B)``, so the
+functional address f crosses three, where the specification's section
+9.1 allows two. The MBIST run with planted faults, the last check, did
+not run.
+
+flow/scripts/eco_collar.tcl (``make top-eco-edit`` with the release's
+settings, variant ``eco_collar``) maps the same select as an AND2 and a
+NOR2, m = s & t and raddr = !(n | m), so f crosses two NOR2s. It checks
+every connection above before the edit and stops on any other netlist.
+Only the two new cells were legalized, by at most 0.3 um, and the five
+nets on them lost their wires. Before the route, the check already passed
+on a netlist written from the edited database:
+
+.. code-block:: text
+
+   COLLAR CHECK PASS: 0 misses
+
+The edit's route took the three stop pins of the round's route attempts
+from ``flow/pbuf_top/eco_stop_pins_release13.txt`` and routed clean in its
+first attempt:
+
+.. code-block:: text
+
+   [INFO FLW-0830] ECO routes 8 nets afresh (0 kept nets across the 2 changed cells, 3 nets of 3 stop pins) and keeps the wires of 59308 nets
+   [INFO DRT-0199]   Number of violations = 567.
+   [INFO DRT-0199]   Number of violations = 464.
+   [INFO DRT-0199]   Number of violations = 465.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0834] ECO route changed the wires of 376 of 59308 kept nets
+   [INFO FLW-0831] ECO route ended with 0 router markers and 0 unrouted nets in 31.9 minutes, 8 nets routed afresh
+
+The flow's final report of the variant gives setup +9.0 ps, hold +3.6 ps,
+no slew miss and 62,337 standard cells of 8,180.1 um2.
