@@ -376,17 +376,22 @@ the layout that is handed off.
 ============================ ==============================================================================
 Item                         State
 ============================ ==============================================================================
-Top hold margin              Hold is met by 5.9 ps at the fast corner (5.9 ps flat) on release 1.2's top
-                             (``pbuf_top_release12_2``), and was met by 3.7 ps on ``release_1_0``.
+Top hold margin              Hold is met by 5.1 ps at the fast corner (5.1 ps flat) on release 1.3's top
+                             (``pbuf_top_release13_2``), by 5.9 ps on release 1.2's, and was met by 3.7 ps
+                             on ``release_1_0``.
+Top slew margin              The worst slew on release 1.3's top is 317.8 ps against 320 ps at the slow
+                             corner.
 ECO router                   The router stops with DRT-1231 on some scan pins when it repairs wires loaded
                              from a routed database; the cause was not found. The ECO stage routes the
                              nets of the known pins afresh and learns new ones by attempt
-                             (runs/pbuf_top_eco_3.rst). Any later ECO on the slice meets the same.
+                             (runs/pbuf_top_eco_3.rst); release 1.3's round routed in its fourth attempt.
+                             Any later ECO on the slice meets the same.
 Liberty gaps                 No derate on setup and hold arcs, and the output wire folded into the pin
                              capacitance (section 2).
 Fast clock view              The fast view's ``clk`` maximum leaves out the partitions' registers
                              (section 4.1). On release 1.2 both slice views give a ``clk`` maximum
-                             below their minimum (section 10).
+                             below their minimum (section 10), and on release 1.3 the fast view does
+                             (section 11).
 Top IR share                 The top's VDD drop is 2.42% against 2.5%, with bumps every 40 um.
 RAM models                   Timing, power and drop of the RAMs rest on abstract, typical-only models.
 DRC and LVS                  With further seeds, the kit's DRC deck ran on at least 65 of the partition's
@@ -397,7 +402,10 @@ Scan                         The top has no lockup latch where a chain changes c
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
                              signed off.
 Spare cells                  The top region holds no spare cells, so every later change of the logic,
-                             releases 1.1 and 1.2 included, needs new base layers and not metal alone.
+                             releases 1.1 to 1.3 included, needs new base layers and not metal alone.
+Collar mapping               Synthesis may merge a collar select into the logic around it; release 1.3's
+                             top needed a netlist edit for one (Apricot-PBUF Specification, section
+                             19.4), and a new synthesis can do the same.
 One-cell rate from skew 40   One-cell packets with three copies at skews of 40 to 64 cycles sustain 293 to
                              478 cells written per 1,000 cycles over 240 seeds at each skew, and the slice
                              is stated at 280 there, below the 400 that holds up to a skew of 32
@@ -496,3 +504,59 @@ the slice's ``clk`` latency from the register arrivals above or from the
 sign-off latency (383 ps at the slow corner), not from these views'
 clock tree paths. The ``pclk`` paths are 108.6 to 129.4 ps (rise) at the
 slow corner.
+
+11 Release 1.3
+==============
+
+Release 1.3 changes the writer's page choice (Apricot-PBUF Specification,
+section 19) and changes only the top. Its ports and its outline of 78,251
+um2 are those of release 1.0. Three registers are added: the writer holds
+one row bit for each of the four banks in place of release 1.2's one. Its
+pins are placed by release 1.0's floorplan script; its LEF was not
+compared with release 1.0's. The partition views and GDS are those of
+release 1.0. The top is a new layout, written from the database of the
+collar edit that follows its ECO round and Vt swap, variant
+``eco_collar`` of the work folder ``pbuf_top_release13`` (Apricot-PBUF
+Specification, section 19.4). ``make handoff-release13`` collects the 30
+files of release 1.3 in ``build/handoff_1_3``, with the same names as
+those of release 1.0 and a manifest that names the release.
+
+The functional changes that a user sees are the following:
+
+- Each page is taken on the row opposite to that of the last cell written
+  in the bank that takes its cell 0, so one-cell packets take pages 0, 1,
+  2 and so on after a core reset (Apricot-PBUF Interface Specification,
+  section 4.2). Four-cell packets take the same pages as in release 1.2.
+- Five-cell packets, and every packet length of the rate sweep, sustain
+  one cell written and three read per cycle with three copies at skews up
+  to ``BATCH_WINDOW``.
+- One-cell packets with three copies are stated at 400 cells per 1,000
+  cycles up to a skew of 32 cycles and at 280 from 40 to 64 cycles
+  (Apricot-PBUF Specification, section 6.2).
+- ``REFUSED`` counts 33 cycles per 1,000 in the workload run, against 24.
+- ``in_ready``, ``req_ready`` and ``span_ready`` after a core reset, and
+  the read latency rules of the interface specification's section 5.2,
+  are those of release 1.2.
+
+The 1.3 top meets setup by 9.0 ps and hold by 5.1 ps at the fast corner,
+and flat timing across both levels gives the same two figures; at the
+slow corner flat timing's worst hold is +6.1 ps, from the scan input
+``scan_in[36]``.
+The worst setup path lies in the reclaim engine, inside the top. The
+tree hangs the four partition clock buffers on nets of their own, and no
+feed buffer is added. At the slow corner the partitions' registers are
+clocked at 353 to 436 ps, mean 388 ps, and the top's at 355 to 430 ps,
+mean 394 ps (flat timing of ``pbuf_top_release13_2``). The top's clock
+skew is 78 ps at the slow corner. The top's scan chains hold 983 to 984
+flops, so one load of the slice takes 984 shift cycles, and the shift
+simulation flushed all 40 chains in 1,240 cycles.
+
+The slow slice view of release 1.3 gives a ``clk`` clock tree minimum of
+129.1 and 139.5 ps (rise, fall) and a maximum of 162.2 and 458.1 ps; the
+fast view gives a minimum of 192.4 and 200.7 ps and a maximum of 126.0
+and 141.2 ps, so its maximum lies below its minimum. Neither matches the
+register arrivals of flat timing above, as with release 1.2's views. The
+cause was not investigated. Chip timing must take the slice's ``clk``
+latency from the register arrivals above or from the sign-off latency
+(394 ps at the slow corner), not from these views' clock tree paths. The
+``pclk`` paths are 95.5 to 114.0 ps (rise) at the slow corner.

@@ -2190,21 +2190,32 @@ Item                             State
 ECO routing                      The router's internal cause of DRT-1231 on some scan pins, when it
                                  repairs wires loaded from a routed database, was not found. The ECO
                                  stage routes the nets of the known pins afresh and learns new ones by
-                                 attempt (runs/pbuf_top_eco_3.rst). The router changed 368 kept nets
-                                 in repairing loaded wires; they are counted by length, not compared
-                                 shape by shape.
-Top hold margin                  Hold is met by 5.9 ps at the fast corner (5.9 ps flat) on release
-                                 1.2's top (``pbuf_top_release12_2``), and was met by 3.7 ps on
-                                 ``release_1_0``, where the route took 1.3 ps of the ECO's 5 ps
-                                 margin. The clock-arrival causes of runs/pbuf_top_eco_2.rst,
+                                 attempt (runs/pbuf_top_eco_3.rst); release 1.3's round routed in
+                                 its fourth attempt. The router changed 368 kept nets in repairing
+                                 loaded wires; they are counted by length, not compared shape by
+                                 shape.
+Top hold margin                  Hold is met by 5.1 ps at the fast corner (5.1 ps flat) on release
+                                 1.3's top (``pbuf_top_release13_2``), by 5.9 ps on release 1.2's,
+                                 and was met by 3.7 ps on ``release_1_0``, where the route took 1.3
+                                 ps of the ECO's 5 ps margin. The clock-arrival causes of runs/pbuf_top_eco_2.rst,
                                  section 3, were not removed.
 Partition clock feed             The tree hangs each partition's clock buffer on a register-tree net
                                  chosen by an estimate of 0.1 ps/um, which was far short on release
                                  1.2's top (section 18.4); a second ECO round mended the slew that
-                                 followed. The estimate itself is unchanged.
+                                 followed. The estimate itself is unchanged. Release 1.3's tree hung
+                                 the buffers on nets of their own, within the slew limit.
 Spare cells                      The flow places no spare cells in the top region. Every later change
-                                 of the logic, releases 1.1 and 1.2 included, therefore needs new base
-                                 layers (a change of the cell layers, not metal only).
+                                 of the logic, releases 1.1 to 1.3 and release 1.3's collar edit
+                                 included, therefore needs new base layers (a change of the cell
+                                 layers, not metal only).
+Collar mapping                   Synthesis may merge a collar select into the logic around it. On
+                                 release 1.3's top it mapped one as three gate levels by the count
+                                 of section 9.1, and a netlist edit mended it (section 19.4). No
+                                 constraint of the flow keeps a collar select as one mux, so a new
+                                 synthesis can do the same; the collar check finds it.
+Top slew margin                  The worst slew on release 1.3's top is 317.8 ps against 320 ps at
+                                 the slow corner, on a write-data buffer that the ECO round added;
+                                 the Vt stage mends only pins over the limit.
 One-cell rate from skew 40       The stated 400 cells written per 1,000 cycles is missed at skews of
                                  40 to 64 cycles, where 293 to 478 were measured over 240 seeds at
                                  each skew, and the slice is stated at 280 there (section 6.2). At
@@ -2588,8 +2599,8 @@ Release 1.3 changes the writer's row rule, so that the holding buffers
 drain at full rate with packets of every length, and lists the one-cell
 rate from a skew of 40 cycles as a miss, with the rate that the slice meets
 there. The RTL changes only in the writer, and the top is laid out anew by
-the release 1.0 top flow on the released partition, with the two ECO rounds
-of release 1.2.
+the release 1.0 top flow on the released partition, with one ECO round and
+a Vt swap on the routed database (section 19.4).
 
 19.1 Reason
 -----------
@@ -2673,4 +2684,58 @@ Skew  Runs Written per 1,000  Below 400
 
 Every run met the floor of 280. The bench's own ``short_skew``, at seed 1,
 writes 472 cells per 1,000 cycles.
+
+19.4 Implementation results
+---------------------------
+
+The top is a new run of the release 1.0 top flow on the patched RTL, on
+the released partition, followed by three stages on the routed database
+(``make release13-top``). The route ended at 0 router violations.
+
+- ECO round: release 1.0's round of slew repair, setup repair by resizing
+  and hold repair, timed with the extracted parasitics. Release 1.2's
+  second round is not run: its feed buffer serves two partition clock
+  buffers on one far net, and this tree hangs the four buffers on nets of
+  their own, whose slews are within the limit.
+- Vt swap (flow/scripts/eco_vt.tcl): each driver that the round left over
+  the slew limit takes the same cell at the next faster Vt, whose
+  footprint is the same, so no wire changes. One write-data buffer, whose
+  net reaches all four partitions, read 325.7 ps against 320 ps and was
+  swapped from LVT to SLVT.
+- Collar edit (flow/scripts/eco_collar.tcl): synthesis had mapped the
+  collar select of the free-list register file's read address bit 6 as a
+  NOR2 and an AOI21, three gate levels by the count of section 9.1. The
+  edit maps it as an AND2 and a NOR2, so the functional address crosses
+  two NOR2s, and routes the five changed nets.
+
+The results on the collar edit's database are given in the following
+table (run records pbuf_top_release12_2 and pbuf_top_release13_2).
+
+================================ ====================== ======================
+Figure                           Release 1.2            Release 1.3
+================================ ====================== ======================
+Setup slack, slow corner         +10.7 ps               +9.0 ps
+Hold slack, fast corner          +5.9 ps                +5.1 ps
+Worst slew, slow corner          292 ps, limit 320 ps   318 ps, limit 320 ps
+Clock latency, skew, slow        383 ps, 90 ps          394 ps, 78 ps
+Placed cells, cell area          59,661, 8,172.2 um2    57,873, 8,049.9 um2
+Power, workload run              285.4 mW               285.3 mW
+Static IR drop, top              2.42%                  2.42%
+Coverage, lines and branches     100% and 98.9%         100% and 98.9%
+Mutants, all and control         29 of 30, 17 of 20     29 of 30, 17 of 20
+``REFUSED`` per 1,000 cycles     24                     33
+Flat timing, setup and hold      +10.7 ps, +5.9 ps      +9.0 ps, +5.1 ps
+Summed IR drop, VDD and VSS      2.641%, 2.185%         2.641%, 2.185%
+SLVT share, top and slice        7.86%, 7.39%           8.37%, 7.62%
+Top scan chains                  982 to 983 flops       983 to 984 flops
+Scan shift, 40 chains            1,239 cycles           1,240 cycles
+Collar check, MBIST faults       0 misses, 16 of 16     0 misses, 16 of 16
+================================ ====================== ======================
+
+The worst setup path runs from ``u_reclaim.slot_read[1]`` to
+``u_reclaim.head_known[1]``, and the worst hold path lies in the free list,
+in logic that release 1.3 does not change. The worst slew, 317.8 ps, is at
+another write-data buffer of the ECO round. ``REFUSED`` rose from 24 to 33
+cycles per 1,000 in the workload run; the cause was not investigated. Flat
+timing's worst setup and fast-corner hold paths equal sign-off's.
 

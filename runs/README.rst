@@ -315,6 +315,14 @@ is after its repair stopped.
      - 0
      - 0
      - 8,049.9
+   * - `pbuf_top_release13_2`_
+     - release 1.3 top, Vt swap and collar edit, SIGNOFF PASS, release run PASS
+     - +9.0
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 8,049.9
 
 .. _bank_queue_depth: bank_queue_depth.rst
 .. _bank_gp_supply: bank_gp_supply.rst
@@ -348,3 +356,4 @@ is after its repair stopped.
 .. _pbuf_top_release12_2: pbuf_top_release12_2.rst
 .. _release_1_2: release_1_2.rst
 .. _pbuf_top_release13_1: pbuf_top_release13_1.rst
+.. _pbuf_top_release13_2: pbuf_top_release13_2.rst

@@ -39,7 +39,7 @@ runs/pbuf_top_release13_1.rst.
 --------------
 
 ``make release13-checks`` on that database passed the placed top's
-floorplan check, the flat timing check's bad inputs, the chains of both
+floorplan check, the flat timing check's seven bad inputs, the chains of both
 levels (409 to 410 and 983 to 984 flops), the scan shift of all 40
 chains (1,240 cycles), flat timing (6 runs, 0 misses), the summed drop
 and the Vt mix, and then stopped on the collar check:
@@ -91,3 +91,94 @@ first attempt:
 
 The flow's final report of the variant gives setup +9.0 ps, hold +3.6 ps,
 no slew miss and 62,337 standard cells of 8,180.1 um2.
+
+3 Sign-off
+----------
+
+``make release13-signoff SIGNOFF_RUN_FLAGS=--record`` (development run,
+twelve threads, about 20 minutes) on the collar edit's database:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 186 s
+   PASS  slack        54 of 54 items passed, 188 s
+   PASS  mutants      2 of 2 items passed, 1089 s
+   SIGNOFF PASS pbuf_top_release13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures against the Vt stage's run (section 1) are given in the
+following table; the csv rows of runs/signoff.csv are this run's.
+
+=============================== ================== ==================
+Figure (sign-off)               Vt swap            Collar edit
+=============================== ================== ==================
+Setup slack, slow corner        +9.1 ps            +9.0 ps
+Hold slack, fast corner         +5.3 ps            +5.1 ps
+Worst slew, slow corner         317.7 ps           317.8 ps
+Clock latency, skew, slow       394 ps, 78 ps      394 ps, 78 ps
+Placed cells, cell area         57,872, 8,049.9    57,873, 8,049.9
+                                um2                um2
+Power, workload run             285.3 mW           285.3 mW
+Static IR drop, VDD and VSS     2.42%, 2.02%       2.42%, 2.02%
+Wire length                     709,381 um         709,361 um
+Coverage, lines and branches    100%, 98.9%        100%, 98.9%
+Mutants, all and control        29 of 30, 17 of 20 29 of 30, 17 of 20
+``REFUSED`` per 1,000 cycles    33                 33
+=============================== ================== ==================
+
+The worst setup path runs from ``u_reclaim.slot_read[1]`` to
+``u_reclaim.head_known[1]``, and the worst fast-corner hold path from
+``u_free_list.g_queue[2].u_queue.g_head[0].half_slot[35]`` to the scan
+input of ``u_free_list.g_queue[0].u_queue.head_count[1]``. The worst slew
+is at ``wire20320/Y``, a BUFx3 LVT buffer that the ECO round added on
+write data (``bw_data[170]``). The mutant survivors are those of release
+1.2, 30, 94, 98 and 102; by the design's own bench alone, coverage is
+99.6% and 98.4% and the mutants 28 of 30 and 17 of 20.
+
+4 Own checks
+------------
+
+``make release13-checks`` then passed on this database and sign-off
+folder:
+
+=================================== ==============================================
+Check                               Result
+=================================== ==============================================
+Placed top floorplan                PASS 10 checks, and its two bad inputs fail
+Flat timing bad inputs              PASS, 7 cases
+Chains, partition and top           409 to 410, 983 to 984 flops
+Scan shift, 40 chains               1,240 cycles
+Flat timing, 6 runs                 0 misses; setup +9.0 ps (slow), hold +5.1 ps
+                                    (fast), +6.1 ps (slow)
+Summed IR drop, VDD and VSS         2.641%, 2.185%
+SLVT share, partition, top, slice   6.98%, 8.37%, 7.62%
+Collar check                        0 misses
+MBIST with planted faults           16 of 16 runs
+=================================== ==============================================
+
+Flat timing's setup and fast-corner hold equal sign-off's. At the slow
+corner its worst hold, +6.1 ps from ``scan_in[36]`` into the reclaim
+batch, is 6.0 ps below sign-off's +12.1 ps, because flat timing counts
+the port budgets from the mean arrival of all the slice's registers. At
+the slow corner the partitions' registers are clocked at 353 to 436 ps,
+mean 388 ps, and the top's at 355 to 430 ps, mean 394 ps.
+
+5 Release run and hand-off
+--------------------------
+
+``signoff run signoff/pbuf_top_release13.toml --release`` on the same
+database, at eight threads and with an output folder of its own, gave
+SIGNOFF PASS with 30 checks passed and nothing pending. Its timing,
+power and drop figures equal the development run's. Counted by the
+design's own bench alone, as the release bars do, coverage is 99.6% and
+98.4% and the mutants 28 of 30 and 17 of 20; mutant 23 (the two-port
+collar's mismatch stuck at 0) survives there, as at release 1.2's release
+run, beside 30, 94, 98 and 102.
+
+This release run was made on the build of this work folder, whose
+partition repeats release 1.0's database; it is not a rebuild from a
+clean clone into an empty build folder, as release 1.2's record
+release_1_2 is.
+
+``make handoff-release13`` collected the release's 30 files in
+``build/handoff_1_3``, with the top's views written from the collar edit's
+database, one corner to a run.
