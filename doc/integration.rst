@@ -396,8 +396,10 @@ Top IR share                 The top's VDD drop is 2.42% against 2.5%, with bump
 RAM models                   Timing, power and drop of the RAMs rest on abstract, typical-only models.
 DRC and LVS                  With further seeds, the kit's DRC deck ran on at least 65 of the partition's
                              130 windows and 304 of the top's 800 (``release_1_0``), with no marker; on
-                             release 1.2's top it ran on the default 160 of 800. ASAP7 has no LVS deck, so
-                             LVS traced metal to cell pins without device extraction.
+                             release 1.2's top it ran on the default 160 of 800, and on release 1.3's on
+                             at least 285 of 800 with seeds 1 to 5, every run passing
+                             (``pbuf_top_release13_2``). ASAP7 has no LVS deck, so LVS traced metal to
+                             cell pins without device extraction.
 Scan                         The top has no lockup latch where a chain changes clock-gate branch within
                              ``clk``, so shift hold rests on sign-off timing in ``shift``. Capture is not
                              signed off.
@@ -543,8 +545,8 @@ and flat timing across both levels gives the same two figures; at the
 slow corner flat timing's worst hold is +6.1 ps, from the scan input
 ``scan_in[36]``.
 The worst setup path lies in the reclaim engine, inside the top. The
-tree hangs the four partition clock buffers on nets of their own, and no
-feed buffer is added. At the slow corner the partitions' registers are
+tree hangs partition 1's clock buffer alone on one net and the other three
+on the root net, and no feed buffer is added. At the slow corner the partitions' registers are
 clocked at 353 to 436 ps, mean 388 ps, and the top's at 355 to 430 ps,
 mean 394 ps (flat timing of ``pbuf_top_release13_2``). The top's clock
 skew is 78 ps at the slow corner. The top's scan chains hold 983 to 984

@@ -2203,7 +2203,8 @@ Partition clock feed             The tree hangs each partition's clock buffer on
                                  chosen by an estimate of 0.1 ps/um, which was far short on release
                                  1.2's top (section 18.4); a second ECO round mended the slew that
                                  followed. The estimate itself is unchanged. Release 1.3's tree hung
-                                 the buffers on nets of their own, within the slew limit.
+                                 partition 1's buffer alone on one net and the other three on the
+                                 root net, within the slew limit.
 Spare cells                      The flow places no spare cells in the top region. Every later change
                                  of the logic, releases 1.1 to 1.3 and release 1.3's collar edit
                                  included, therefore needs new base layers (a change of the cell
@@ -2695,8 +2696,9 @@ the released partition, followed by three stages on the routed database
 - ECO round: release 1.0's round of slew repair, setup repair by resizing
   and hold repair, timed with the extracted parasitics. Release 1.2's
   second round is not run: its feed buffer serves two partition clock
-  buffers on one far net, and this tree hangs the four buffers on nets of
-  their own, whose slews are within the limit.
+  buffers on one row and one far net, and this tree hangs partition 1's
+  buffer alone on one net and the other three on the root net, so that no
+  two share both a row and a net, and their slews are within the limit.
 - Vt swap (flow/scripts/eco_vt.tcl): each driver that the round left over
   the slew limit takes the same cell at the next faster Vt, whose
   footprint is the same, so no wire changes. One write-data buffer, whose

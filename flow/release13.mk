@@ -41,9 +41,9 @@ RELEASE13_RTL_FILES = $(patsubst $(RELEASE12_SRC)/%,$(RELEASE13_SRC)/%,$(RELEASE
 # The release 1.0 top flow, settings and views, run in a work folder and
 # with stamps of its own on the patched RTL, to the ECO's final database.
 # Release 1.2's second round is not run: its feed buffer serves two
-# partition clock buffers on one far net, and this tree hangs them on
-# separate nets, whose slews the first round's report finds within the
-# limit. One write-data buffer came out of the round's route over the
+# partition clock buffers on one row and one far net, and this tree
+# hangs partition 1's buffer alone on one net and the other three on the
+# root net, whose slews the first round's report finds within the limit. One write-data buffer came out of the round's route over the
 # slew limit, and the Vt swap of top-eco-vt mends it. Last, an edit
 # (top-eco-edit, flow/scripts/eco_collar.tcl) maps the collar select of
 # the free-list register file's read address bit 6 as two NOR2 levels,

@@ -182,3 +182,23 @@ release_1_2 is.
 ``make handoff-release13`` collected the release's 30 files in
 ``build/handoff_1_3``, with the top's views written from the collar edit's
 database, one corner to a run.
+
+6 DRC coverage
+--------------
+
+``make drc-coverage`` ran the drc check alone with seeds 2 to 5 on the
+partition and on this top, each in a folder of its own. Every run passed.
+Counted with the development sign-off run's default seed:
+
+.. code-block:: text
+
+   build/signoff/pbuf_top_release13/drc                    160     158    158
+   build/signoff/pbuf_top_release13.drc_seed2/drc          160     158     55
+   build/signoff/pbuf_top_release13.drc_seed3/drc          160     158     32
+   build/signoff/pbuf_top_release13.drc_seed4/drc          160     156     20
+   build/signoff/pbuf_top_release13.drc_seed5/drc          160     159     20
+   covered at least 285 of 800 windows (35.6%)
+
+The partition's runs covered at least 62 of its 130 windows (47.7%).
+Each top run took about 8.5 minutes and each partition run about 4, at
+twelve and four threads.

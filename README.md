@@ -92,7 +92,7 @@ recorded in `runs/release13_rates.rst`.
 | Top slew, every corner | at most 320 ps | 317.8 ps (slow) | signoff on pbuf_top_release13 |
 | Top clock latency and skew | | 394 ps, 78 ps (slow) | signoff on pbuf_top_release13 |
 | Top static IR drop | at most 2.5% | 2.42% at 285.3 mW | signoff on pbuf_top_release13 |
-| Top DRC, LVS, routing | clean | clean, 0 router violations | signoff on pbuf_top_release13 |
+| Top DRC, LVS, routing | clean | clean, 0 router violations; drc on at least 285 of 800 windows over seeds 1 to 5 | signoff on pbuf_top_release13, `make drc-coverage` |
 | Top scan chains | 8, within 10% of the mean | 983 to 984 flops, 0.1% | `make release13-checks` |
 | Scan shift through all 40 chains, routed netlists | every chain flushes | 40 chains in 1,240 cycles | `make release13-checks` |
 | Flat timing across both levels, partition RAMs at 10% | no violation | setup +9.0 ps, hold +5.1 ps (fast) | `make release13-checks` |
