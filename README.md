@@ -43,14 +43,14 @@ table.
 Status
 ------
 
-Release 1.3 is signed off. One `signoff` run of `pbuf_top_release13` with
-`--record` and one with `--release`, both on the build of this work
-folder, gave SIGNOFF PASS, with nothing pending, and every own check
+Release 1.3 is commit dd3f66d and is signed off. One `signoff` run of
+`pbuf_top_release13` with `--record` and one with `--release`, both on the
+build of the release's work folder, gave SIGNOFF PASS, with nothing pending, and every own check
 passed on the new top (record `runs/pbuf_top_release13_2.rst`). The
 partition, its views and GDS are release 1.0's; its sign-off run on this
 build passed. No rebuild from a clean clone into an empty build folder
-was made for release 1.3. `make handoff-release13` collected release
-1.3's 30 files.
+was made for release 1.3. `make handoff-release13` at commit dd3f66d, with
+a clean tree, collected release 1.3's 30 files.
 
 Release 1.3 changes the writer's page choice (the specification's section
 19). Each page is taken on the row opposite to the last write of the bank
