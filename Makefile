@@ -40,6 +40,7 @@ help:
 	@echo "make release13-bench-tests  release 1.3's runs seen to fail on release 1.2's RTL"
 	@echo "make release13-top     release 1.3's top: a new run of the top flow, one ECO round, a Vt swap and the collar edit (flow/release13.mk)"
 	@echo "make release13-signoff sign-off of release 1.3's top; release13-checks the own checks on it"
+	@echo "make release13-eco-stage-tests  the Vt swap and the collar edit seen to stop on bad inputs (release 1.3's databases)"
 	@echo "make release13-short-skew  one-cell packets at skew 64 over 40 seeds, held to their floor"
 	@echo "make release13-rate-sweep  five_skew over packet lengths, skews, seeds and page orders"
 	@echo "make mutants      signoff mutants at both levels"

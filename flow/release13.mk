@@ -68,6 +68,12 @@ RELEASE13_TOP_EDIT = TOP_ECO_EDIT=$(PBUF_FLOW)/scripts/eco_collar.tcl TOP_ECO_ED
 release13-top: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) $(RELEASE13_TOP_EDIT) top-eco-edit
 
+# The Vt stage and the collar edit on their bad inputs, on this work
+# folder's databases (about five minutes, outside CI).
+.PHONY: release13-eco-stage-tests
+release13-eco-stage-tests:
+	$(RELEASE13_TOP_MAKE) $(RELEASE13_TOP_EDIT) top-eco-stage-tests
+
 release13-top-check: $(RELEASE13_RTL)
 	$(RELEASE13_TOP_MAKE) top-check
 

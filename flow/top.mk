@@ -11,7 +11,7 @@
 TOP_CORES       := 4
 TOP_ROUTE_CORES := 12
 
-.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 top-eco-vt top-eco-edit \
+.PHONY: top-abstract top-sdc top-synth top-floorplan top-gp top-place top-cts top-route top-final top-eco top-eco2 top-eco-vt top-eco-edit top-eco-stage-tests \
         top-clock-report top-check top-check-tests top-report top-paths top-clean
 
 # ====================================================================
@@ -242,6 +242,35 @@ $(TOP_ECO_EDIT_GDS): $(TOP_ECO_VT_GDS) $(call stamp,$(TOP_STAMP)_eco_edit)
 	  $(if $(TOP_ECO_EDIT_STOP_PINS),PBUF_ECO_STOP_PINS=$(TOP_ECO_EDIT_STOP_PINS))
 	$(TOP_ECO_EDIT_ORFS) do-6_final.sdc do-6_report
 	$(TOP_ECO_EDIT_ORFS) do-gds
+
+# The Vt stage and the edit, each seen to stop on a bad input in a
+# scratch variant: the Vt stage with every pin held to a slew limit of
+# 60 ps, so that pins driven by a port or by an SLVT cell, which no swap
+# mends, are over it, and the edit on its own result, where the cell that
+# it replaces is gone.
+# Each must fail, name the cause in its log and write no database.
+TOP_ECO_TESTS := $(TOP_WORK)/eco_stage_tests
+
+top-eco-stage-tests:
+	test -s $(TOP_ECO_RESULTS)/6_final.odb
+	test -s $(TOP_ECO_EDIT_RESULTS)/6_final.odb
+	test -n "$(TOP_ECO_EDIT)" || { echo "top-eco-stage-tests: TOP_ECO_EDIT names no edit"; exit 1; }
+	rm -rf $(TOP_ECO_TESTS) $(TOP_WORK)/results/asap7/pbuf_top/eco_vt_test $(TOP_WORK)/logs/asap7/pbuf_top/eco_vt_test \
+	  $(TOP_WORK)/results/asap7/pbuf_top/eco_edit_test $(TOP_WORK)/logs/asap7/pbuf_top/eco_edit_test
+	mkdir -p $(TOP_ECO_TESTS)
+	{ cat $(TOP_WORK)/pbuf_top_flow.sdc; echo 'set_max_transition 60 [current_design]'; } > $(TOP_ECO_TESTS)/tight_slew.sdc
+	! $(TOP_ORFS) FLOW_VARIANT=eco_vt_test NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PBUF_FLOW)/scripts/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_1_vt PBUF_ECO_SOURCE=$(TOP_ECO_RESULTS) PBUF_FLOW_SDC=$(TOP_ECO_TESTS)/tight_slew.sdc \
+	  > $(TOP_ECO_TESTS)/eco_vt_test.log 2>&1
+	grep -q "has no faster twin of its size\|no cell drives it" $(TOP_ECO_TESTS)/eco_vt_test.log
+	test ! -e $(TOP_WORK)/results/asap7/pbuf_top/eco_vt_test/6_1_fill.odb
+	@echo "ok   eco_vt on a 60 ps slew limit: $$(grep -o 'eco_vt: .* is over its slew limit and .*' $(TOP_ECO_TESTS)/eco_vt_test.log | head -1)"
+	! $(TOP_ORFS) FLOW_VARIANT=eco_edit_test NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ECO_EDIT) \
+	  RUN_LOG_NAME_STEM=6_0_eco PBUF_ECO_SOURCE=$(TOP_ECO_EDIT_RESULTS) > $(TOP_ECO_TESTS)/eco_edit_test.log 2>&1
+	grep -q "is not a\|no instance\|is not connected\|does not" $(TOP_ECO_TESTS)/eco_edit_test.log
+	test ! -e $(TOP_WORK)/results/asap7/pbuf_top/eco_edit_test/6_0_eco.odb
+	@echo "ok   edit on its own result: $$(grep -o 'eco_collar: .*' $(TOP_ECO_TESTS)/eco_edit_test.log | grep -v 'before$$' | head -1)"
+	@echo "PASS top-eco-stage-tests: the Vt stage and the edit stopped on their bad inputs"
 
 ifneq ($(TOP_STAMP),top)
 $(foreach stage,sdc synth outline floorplan gp cts final eco eco2 eco_vt eco_edit, \

@@ -14,8 +14,8 @@ release13-top``), each in a flow variant of its own.
 
 flow/scripts/eco_vt.tcl (``make top-eco-vt``, variant ``eco_vt``) reads
 the round's final database with its extracted parasitics, as the round
-does, and swaps the driver of each pin over its slew limit to the same
-cell at the next faster Vt. The twin has the same footprint, so no cell
+does, and swaps the cell that drives each pin over its slew limit to the
+same cell at the next faster Vt. The twin has the same footprint, so no cell
 moves and no wire changes. The stage stops on a miss whose driver has no
 such twin, and on any line of the slew report that it cannot read. With
 the flow's final report (2.3 minutes) and GDS, the stage took about four
@@ -202,3 +202,37 @@ Counted with the development sign-off run's default seed:
 The partition's runs covered at least 62 of its 130 windows (47.7%).
 Each top run took about 8.5 minutes and each partition run about 4, at
 twelve and four threads.
+
+7 Stage tests
+-------------
+
+``make release13-eco-stage-tests`` runs each of the two stages on a bad
+input in a scratch variant, and expects it to stop, name the cause and
+write no database. Its first run found a fault in the Vt stage. With every
+pin held to 60 ps, the worst pin reported was ``u_bank1/test_mode``, a
+partition input, and the stage took that pin's own cell, the partition,
+for its driver:
+
+.. code-block:: text
+
+   Error: eco_vt.tcl, 111 eco_vt: u_bank1/test_mode is over its slew limit and pbuf_bank has no faster twin of its size
+
+The stage now takes the pin's own cell only for an output pin, and the
+driver of the pin's net for an input pin; a net driven by a port stops it.
+On this database the one miss was an output pin, so the swap is the same.
+``make release13-top`` then ran the Vt stage and the collar edit again on
+the changed script (the edit's route took 26.4 minutes). The Vt stage's
+database and netlist, and the collar edit's database and netlist, have the
+same checksums as those signed off in sections 1 and 3. The collar edit's
+SPEF differs only in its date line, and its GDS only in the date records
+of the library and its structures, so sign-off was not run again. The
+tests then passed:
+
+.. code-block:: text
+
+   ok   eco_vt on a 60 ps slew limit: eco_vt: u_bank1/test_mode is over its slew limit and no cell drives it
+   ok   edit on its own result: eco_collar: _85774_ is not a AOI21x1_ASAP7_75t_*
+   PASS top-eco-stage-tests: the Vt stage and the edit stopped on their bad inputs
+
+The stop of the Vt stage on a driver with no faster twin, and on a line of
+the slew report that it cannot read, were not reached by these inputs.

@@ -3,8 +3,9 @@
 # Vt swap of the slew misses left on a routed database
 # ----------------------------------------------------------------------
 # Reads an ECO round's final database with its extracted parasitics, as
-# eco.tcl does, and swaps the driver of each pin over its slew limit to
-# the same cell at the next faster Vt (RVT, then LVT, then SLVT). The
+# eco.tcl does, and swaps the cell that drives each pin over its slew
+# limit (the pin's own cell for an output, its net's driver for an input)
+# to the same cell at the next faster Vt (RVT, then LVT, then SLVT). The
 # twin has the same footprint and pins, so no cell moves and no wire
 # changes. The database is written as this variant's 6_1_fill.odb; the
 # flow's final report and GDS follow (flow/top.mk, top-eco-vt). A miss
@@ -83,20 +84,58 @@ proc eco_vt_report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# The cell that drives a pin: the pin's own cell for an output, and the
+# driver of its net for an input, whose slew the driver sets.
+proc eco_vt_driver {pin} {
+  global block
+  set at [string last / $pin]
+  if {$at < 0} {
+    return NULL
+  }
+  # The report escapes brackets in names; the database may not.
+  set name [string range $pin 0 [expr {$at - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$at + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    return $inst
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
 eco_vt_report "before"
 set swapped {}
 # Each pass takes the drivers one step faster; three Vts give two steps.
+# A cell whose pins are over twice in one pass is swapped once.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set misses [eco_vt_misses]
   if {$misses eq {}} {
     break
   }
+  set done {}
   foreach pin $misses {
-    set at [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
-    if {$at < 0 || $inst eq "NULL"} {
-      error "eco_vt: $pin is over its slew limit and is not a cell's pin"
+    set inst [eco_vt_driver $pin]
+    if {$inst eq "NULL"} {
+      error "eco_vt: $pin is over its slew limit and no cell drives it"
     }
+    if {[lsearch -exact $done [$inst getName]] >= 0} {
+      continue
+    }
+    lappend done [$inst getName]
     set master [$inst getMaster]
     set twin_name [eco_vt_twin [$master getName]]
     set twin [expr {$twin_name eq "" ? "NULL" : [[ord::get_db] findMaster $twin_name]}]

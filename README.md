@@ -200,6 +200,9 @@ release 1.3's top with further seeds. `make release13-rate-sweep`,
 `make release13-short-sweep` and `make release13-short-skew` (the rate
 runs of the specification's sections 6.2 and 19.3, 10 to 20 minutes each
 on eight jobs) run outside CI.
+`make release13-eco-stage-tests` (the Vt swap and the collar edit, each
+seen to stop on a bad input, about five minutes on the release's
+databases) runs outside CI.
 `make refused-eco-tests` (the cone comparison on its bad inputs, about
 35 minutes with the patched synthesis) and `--early` on the patched top
 run outside CI, to keep CI near 30 minutes.
