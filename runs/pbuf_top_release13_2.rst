@@ -225,8 +225,15 @@ the changed script (the edit's route took 26.4 minutes). The Vt stage's
 database and netlist, and the collar edit's database and netlist, have the
 same checksums as those signed off in sections 1 and 3. The collar edit's
 SPEF differs only in its date line, and its GDS only in the date records
-of the library and its structures, so sign-off was not run again. The
-tests then passed:
+of the library and its structures. The hand-off collector refused the new
+GDS, since sign-off had read the earlier bytes, so ``make
+release13-signoff SIGNOFF_RUN_FLAGS=--record`` and ``make
+release13-checks`` ran again on the new files: SIGNOFF PASS with the same
+29 checks and the same figures (runs/signoff.csv unchanged), and every own
+check passing with the figures of section 4. ``make handoff-release13``
+then collected the 30 files at commit 37d22f3 with a clean tree. The
+release run of section 5 read the earlier GDS and SPEF bytes. The tests
+passed:
 
 .. code-block:: text
 

@@ -43,13 +43,15 @@ table.
 Status
 ------
 
-Release 1.3 is commit dd3f66d and is signed off. One `signoff` run of
-`pbuf_top_release13` with `--record` and one with `--release`, both on the
-build of the release's work folder, gave SIGNOFF PASS, with nothing pending, and every own check
-passed on the new top (record `runs/pbuf_top_release13_2.rst`). The
+Release 1.3 is commit 37d22f3 and is signed off. Runs of `signoff` on
+`pbuf_top_release13` with `--record` and with `--release`, on the build
+of the release's work folder, gave SIGNOFF PASS with nothing pending, and
+every own check passed on the new top (record
+`runs/pbuf_top_release13_2.rst`; the release run read a GDS and SPEF that
+differ from the final ones only in their dates). The
 partition, its views and GDS are release 1.0's; its sign-off run on this
 build passed. No rebuild from a clean clone into an empty build folder
-was made for release 1.3. `make handoff-release13` at commit dd3f66d, with
+was made for release 1.3. `make handoff-release13` at commit 37d22f3, with
 a clean tree, collected release 1.3's 30 files.
 
 Release 1.3 changes the writer's page choice (the specification's section
